@@ -20,8 +20,11 @@ estimate_parasitics -placement
 puts [join [concat [clock_tree_lines $corners] [corner_slacks $corners]] "\n"]
 
 # Repair setup at SS, then hold at FF
+# Hold repair keeps the setup margin too: without it, 718 hold buffers went in and two of them sat at the head of the
+# tile's worst path after global route (u_unpack.lay16_reg to u_round.out_data[60]_reg).
 repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $timing_repair_passes -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -max_passes $timing_repair_passes -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $cts_setup_margin_ps -max_passes $timing_repair_passes \
+    -verbose
 
 # Legalize
 detailed_placement

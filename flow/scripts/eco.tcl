@@ -52,7 +52,8 @@ repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {*_ASAP7_75t_SL}
 set_place_dont_use
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -max_passes $timing_repair_passes -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes \
+    -verbose
 foreach inst $placed {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

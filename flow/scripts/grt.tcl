@@ -20,14 +20,22 @@ repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {*_ASAP7_75t_SL}
 set_place_dont_use
 
-# Repair setup at SS and hold at FF on the routed wires, then legalize and reroute what moved
-repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes $timing_repair_passes -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -max_passes $timing_repair_passes -verbose
-global_route -start_incremental
-detailed_placement
-tee -append -file $out/reports/5_1_grt_congestion.txt [list global_route -end_incremental -verbose]
-check_placement -verbose
-global_connect
+# Repair setup at SS and hold at FF on the routed wires, then legalize and reroute what moved. Two rounds: on the
+# tile, legalizing the first round's 142 hold buffers and rerouting took setup from +1.7 to -26.4 ps
+# (runs/tile-04-route.rst), so the second round repairs on the rerouted wires.
+foreach round {1 2} {
+    repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes $timing_repair_passes -verbose
+    repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $route_setup_margin_ps \
+        -max_passes $timing_repair_passes -verbose
+    global_route -start_incremental
+    detailed_placement
+    tee -append -file $out/reports/5_1_grt_congestion.txt [list global_route -end_incremental -verbose]
+    check_placement -verbose
+    global_connect
+    estimate_parasitics -global_routing
+    puts "grt: after repair round $round"
+    puts [join [corner_slacks $corners] "\n"]
+}
 
 # Repair antennas on the global route
 set antennas [check_antennas -report_file $out/reports/5_1_grt_antennas.txt]

@@ -9,7 +9,9 @@ set enable_port [$block findBTerm $scan_enable_port]
 if {$enable_port eq "NULL"} {
     error "scan: no port $scan_enable_port"
 }
-set enable_root [odb::dbInst_create $block [$db findMaster [kit_cell BUFx4 LVT]] scan_enable_root]
+# The root drives the trunk to the 48 group buffers across the tile. A BUFx4 there gave 0.331 ns of slew at the
+# far group buffers on the extracted wires, against the 0.32 ns limit, while global route's estimate read it inside.
+set enable_root [odb::dbInst_create $block [$db findMaster [kit_cell BUFx12f LVT]] scan_enable_root]
 set enable_net [odb::dbNet_create $block scan_enable]
 [$enable_root findITerm A] connect [$enable_port getNet]
 [$enable_root findITerm Y] connect $enable_net

@@ -41,6 +41,6 @@ set hold_margin_ps 15
 # Routing
 set top_routing_layer M6
 set routing_adjustment 0.25
-# Repair setup to 10 ps on the globally routed wires, since detailed routing and extraction read
-# setup better than global route
-set route_setup_margin_ps 10
+# Repair setup to 25 ps on the globally routed wires: the extracted wires read the input pins' paths 12.5 ps
+# worse than global route did (-38.9 against -26.4 ps at SS, runs/tile-04-route.rst)
+set route_setup_margin_ps 25
