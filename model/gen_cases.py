@@ -387,6 +387,164 @@ def build_workload(rng):
     return operations
 
 
+# positions.hex
+
+def quiet_divide_pair(rng, source, special=False):
+    """Operands whose quotient raises no flag: exact, or special without NV or DZ."""
+    form = source.form
+    pick = rng.randrange(5, 8) if special else rng.randrange(8)
+    if pick == 5:
+        return source.nan(False), source.finite_operand()
+    if pick == 6:
+        return source.bits(source.sign(), form.exponent_ones, 0), source.finite_operand()
+    if pick == 7:
+        if rng.getrandbits(1):
+            return source.bits(source.sign(), 0, 0), source.normal()
+        return source.normal(), source.bits(source.sign(), form.exponent_ones, 0)
+
+    # Exact quotient of a mid-range dividend over a power of two
+    spread = form.bias // 2
+    a = source.bits(source.sign(), form.bias + rng.randint(-spread, spread), source.fraction())
+    b = source.bits(source.sign(), form.bias + rng.randint(-2, 2), 0)
+    return a, b
+
+
+def quiet_root_operand(rng, source):
+    """A radicand whose root raises no flag: an exact square, a zero, +infinity or a quiet NaN."""
+    form = source.form
+    pick = rng.randrange(8)
+    if pick == 5:
+        return source.bits(source.sign(), 0, 0)
+    if pick == 6:
+        return form.infinity
+    if pick == 7:
+        return source.nan(False)
+
+    # Square of root/8 times an even power of two
+    root = rng.randrange(8, 16)
+    square = root * root
+    carry = square >> 7
+    fraction = (square << (form.fraction_bits - 6 - carry)) - (1 << form.fraction_bits)
+    spread = form.bias // 4
+    return source.bits(0, form.bias + carry + 2 * rng.randint(-spread, spread), fraction)
+
+
+def divide_by_zero_pair(rng, source):
+    pick = rng.randrange(3)
+    if pick == 0:
+        a = source.normal()
+    elif pick == 1:
+        a = source.subnormal()
+    else:
+        a = source.bits(source.sign(), 0, 0) | source.form.max_finite
+    return a, source.bits(source.sign(), 0, 0)
+
+
+def tie_below_normal_pair(rng, source):
+    """The largest significand at 2**emin over 2, a tie just under the smallest normal."""
+    form = source.form
+    exponent = rng.randint(1, form.bias - 1)
+    a = source.bits(source.sign(), exponent, form.fraction_mask)
+    b = source.bits(source.sign(), exponent + form.bias, 0)
+    return a, b
+
+
+def under_normal_pair(rng, source):
+    """A quotient less than half a subnormal ulp under the smallest normal."""
+    form = source.form
+    fraction = rng.randrange(form.fraction_mask)
+    exponent = rng.randint(1, form.bias + 1)
+    a = source.bits(source.sign(), exponent, fraction)
+    b = source.bits(source.sign(), exponent + form.bias - 1, fraction + 1)
+    return a, b
+
+
+def root_carry_operand(rng, source):
+    """An all-ones significand with an odd exponent, whose root lies just under a power of two."""
+    form = source.form
+    return source.bits(0, 2 * rng.randint(1, form.bias), form.fraction_mask)
+
+
+def carries(op, fmt, rm, pair):
+    """True when rounding takes an all-ones significand up into the next binade."""
+    form = FORMATS[fmt]
+    truncated = vdiv_model.element(op, fmt, vdiv_model.RTZ, 0, pair[0], pair[1])[0]
+    rounded = vdiv_model.element(op, fmt, rm, 0, pair[0], pair[1])[0]
+    return truncated & form.fraction_mask == form.fraction_mask and rounded == truncated + 1
+
+
+def position_operation(rng, source, op, fmt, rm, index, target, slot_special=False):
+    """One target element among elements that raise no flag."""
+    form = FORMATS[fmt]
+    per_slot = 64 // form.width
+    pairs = []
+    for lane in range(form.lanes):
+        if lane == index:
+            pairs.append(target)
+        elif op == SQRT:
+            pairs.append((quiet_root_operand(rng, source), source.uniform()))
+        else:
+            same_slot = lane // per_slot == index // per_slot
+            pairs.append(quiet_divide_pair(rng, source, slot_special and same_slot))
+    a = join_lanes(form.width, [pair[0] for pair in pairs])
+    b = join_lanes(form.width, [pair[1] for pair in pairs])
+    return Operation(op, fmt, rm, FULL_MASK, a, b)
+
+
+def checked(operation, index, flags, carry=None):
+    """Stop unless the target raises exactly these flags, carries as stated, and no other active element flags."""
+    form = FORMATS[operation.fmt]
+    for dnan in (0, 1):
+        args = (operation.op, operation.fmt, operation.rm, dnan)
+        others = vdiv_model.vector(*args, operation.mask & ~(1 << index), operation.a, operation.b)[1]
+        own = vdiv_model.vector(*args, 1 << index, operation.a, operation.b)[1]
+        if others or own != flags:
+            raise RuntimeError("positions: element %d of a %s operation raises %#x and the others %#x, not %#x"
+                               % (index, form.name, own, others, flags))
+    target = (vdiv_model.lane(form, operation.a, index), vdiv_model.lane(form, operation.b, index))
+    if carry is not None and carries(operation.op, operation.fmt, operation.rm, target) != carry:
+        raise RuntimeError("positions: element %d of a %s operation %s into the next binade"
+                           % (index, form.name, "does not carry" if carry else "carries"))
+    return operation
+
+
+def build_positions(rng):
+    operations = []
+    root_modes = [vdiv_model.RNE, vdiv_model.RTZ, vdiv_model.RDN, vdiv_model.RMM]
+    for fmt in (2, 1, 0):
+        form = FORMATS[fmt]
+        source = OperandSource(rng, form)
+        per_slot = 64 // form.width
+        for index in range(form.lanes):
+            # Turn the modes with both the slot and the place in it, so that each place meets each mode
+            turn = index // per_slot + index % per_slot
+
+            # Division by zero in this element alone, with its slot all special every other time, then masked off
+            target = divide_by_zero_pair(rng, source)
+            operation = position_operation(rng, source, DIVIDE, fmt, turn % 5, index, target, turn % 2 == 1)
+            operations.append(checked(operation, index, vdiv_model.DZ))
+            masked = Operation(DIVIDE, fmt, operation.rm, FULL_MASK & ~(1 << index), operation.a, operation.b)
+            operations.append(checked(masked, index, vdiv_model.DZ))
+
+            # Quotients that round up from the largest subnormal into the smallest normal, a tie and a directed case
+            tie_mode = vdiv_model.RNE if turn % 2 == 0 else vdiv_model.RMM
+            target = tie_below_normal_pair(rng, source)
+            operation = position_operation(rng, source, DIVIDE, fmt, tie_mode, index, target)
+            operations.append(checked(operation, index, vdiv_model.UF | vdiv_model.NX, True))
+            target = under_normal_pair(rng, source)
+            directed = vdiv_model.RDN if (target[0] ^ target[1]) & form.sign_bit else vdiv_model.RUP
+            operation = position_operation(rng, source, DIVIDE, fmt, directed, index, target)
+            operations.append(checked(operation, index, vdiv_model.UF | vdiv_model.NX, True))
+
+            # Square root that rounds up to a power of two in RUP, then the same radicand rounded down
+            target = (root_carry_operand(rng, source), source.uniform())
+            operation = position_operation(rng, source, SQRT, fmt, vdiv_model.RUP, index, target)
+            operations.append(checked(operation, index, vdiv_model.NX, True))
+            operation = position_operation(rng, source, SQRT, fmt, root_modes[turn % 4], index, target)
+            operations.append(checked(operation, index, vdiv_model.NX, False))
+    return operations
+
+
 FILES = [
     ("specials", 101, build_specials,
      "Zeros, infinities, quiet and signaling NaNs with payloads, negative square-root operands, the largest and "
@@ -420,6 +578,15 @@ FILES = [
     ("workload", 108, build_workload,
      "A sustained workload of 100 binary64 operations, then 100 binary32 and 100 binary16, with mostly normal "
      "operands, both operations, random rounding modes and full masks."),
+    ("positions", 109, build_positions,
+     "One element that alone raises a flag or carries into the next binade, in every element position of every "
+     "format, among elements that are exact or special without a flag. Each position has a finite dividend over "
+     "zero as the only DZ element, with the rest of its slot special in every other case, and then the same "
+     "operation with that element masked off. Two quotients round up from the largest subnormal into the smallest "
+     "normal, a tie in RNE or RMM and a directed case in RUP or RDN. The square root of an all-ones significand "
+     "with an odd exponent rounds up to a power of two in RUP, and the same radicand then rounds down in one of "
+     "the other modes. A quotient never rounds up to a significand of 2 and a square root never overflows, so "
+     "no operands give an overflow at exactly 2."),
 ]
 
 

@@ -52,7 +52,11 @@ module vdiv_array_tb;
     power_on_reset();
     case (test_name)
       "workload": run_workload();
-      "specials": run_specials();
+      "specials": begin
+        run_specials();
+        run_positions();
+      end
+      "positions": run_positions();
       "rand64": run_random("rand_b64", 0);
       "rand32": run_random("rand_b32", 0);
       "rand16": run_random("rand_b16", 1);

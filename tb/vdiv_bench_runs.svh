@@ -7,7 +7,8 @@
     names = {};
     case (test)
       "workload": names = {"workload"};
-      "specials": names = {"specials"};
+      "specials": names = {"specials", "positions"};
+      "positions": names = {"positions"};
       "rand64": names = {"rand_b64"};
       "rand32": names = {"rand_b32"};
       "rand16": names = {"rand_b16", "sqrt16_all"};
@@ -513,6 +514,37 @@
       issue_lines(first, count);
       drain();
     end
+  endtask
+
+  // One element that alone raises DZ or carries into the next binade, in every element position
+  task automatic run_positions();
+    int first;
+    int count;
+    int dz_only;
+    first = file_first["positions"];
+    count = file_count["positions"];
+
+    // Count the operations whose only flag is DZ, one for each element position of each format
+    dz_only = 0;
+    for (int i = first; i < first + count; i++) begin
+      if (lines[i][1036:1032] == 5'b01000) dz_only++;
+    end
+    if (dz_only < 16 + 32 + 64) fail($sformatf("positions holds %0d operations whose only flag is DZ", dz_only));
+    @(negedge clk);
+
+    // Back to back with res_ready high
+    $display("positions: back to back, res_ready high");
+    ready_policy = 0;
+    issue_lines(first, count);
+    drain();
+
+    // Again with res_ready random and idle gaps
+    $display("positions: res_ready random");
+    ready_policy = 1;
+    ready_percent = 60;
+    issue_lines_gaps(first, count, 15);
+    drain();
+    ready_policy = 0;
   endtask
 
   // Mixed formats and masks with random res_ready; each tag returns exactly once
