@@ -5,14 +5,15 @@ vdiv_tile,bench_issue_interval_b64,16
 vdiv_tile,bench_latency_b16,9
 vdiv_tile,bench_latency_b32,12
 vdiv_tile,bench_latency_b64,19
-vdiv_tile,cell_area_um2,2249.07
+vdiv_tile,cell_area_um2,2253.13
 vdiv_tile,core_area_um2,3685.82
 vdiv_tile,die_area_um2,3685.82
 vdiv_tile,excepted_endpoints,0
 vdiv_tile,exceptions,2
-vdiv_tile,hold_slack_ns,0.01045
+vdiv_tile,hold_slack_ns,0.012959
 vdiv_tile,period_ns,1.111
-vdiv_tile,setup_slack_ns,-0.02988
+vdiv_tile,power_mw,4.01314
+vdiv_tile,setup_slack_ns,0.02042
 vdiv_tile,synth_cells,16363
 vdiv_tile,timed_endpoints,4686
-vdiv_tile,wire_length_um,91214.8
+vdiv_tile,wire_length_um,90662.5
