@@ -14,14 +14,24 @@ $(ARRAY_OUT)/4_cts.odb: $(ARRAY_OUT)/4_cts.odb.sha
 	$(call run_array_stage,4_cts,$(ARRAY_STAGES)/cts.tcl)
 	@cat $(ARRAY_OUT)/reports/4_cts_summary.txt
 
-# Global route with repair and antenna check, then detailed route
-$(ARRAY_OUT)/5_route.odb.sha: $(ARRAY_OUT)/4_cts.odb FORCE
+# Global route with repair and antenna check
+$(ARRAY_OUT)/5_1_grt.odb.sha: $(ARRAY_OUT)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/global_route.tcl
+
+$(ARRAY_OUT)/5_1_grt.odb: $(ARRAY_OUT)/5_1_grt.odb.sha
+	@echo "== global route vdiv_array"
+	$(call run_array_stage,5_1_grt,$(ARRAY_STAGES)/global_route.tcl)
+	@cat $(ARRAY_OUT)/reports/5_1_grt_summary.txt
+	@grep -E '^Total' $(ARRAY_OUT)/reports/5_1_grt_congestion.txt
+
+# Detailed route
+$(ARRAY_OUT)/5_route.odb.sha: $(ARRAY_OUT)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/route.tcl
 
 $(ARRAY_OUT)/5_route.odb: $(ARRAY_OUT)/5_route.odb.sha
-	@echo "== route vdiv_array"
+	@echo "== detailed route vdiv_array"
 	$(call run_array_stage,5_route,$(ARRAY_STAGES)/route.tcl)
-	@cat $(ARRAY_OUT)/reports/5_1_grt_summary.txt $(ARRAY_OUT)/reports/5_route_summary.txt
+	@cat $(ARRAY_OUT)/reports/5_route_summary.txt
 
 # Timing ECO on the extracted wires of the routed database
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
@@ -58,8 +68,9 @@ $(ARRAY_OUT)/6_final.gds: $(ARRAY_OUT)/6_final.def $(ARRAY_OUT)/klayout.lyt $(TI
 	@grep -E 'ERROR|WARNING' $(ARRAY_OUT)/logs/6_gds.log || true
 	@ls -l $@
 
-.PHONY: cts-array route-array eco-array finish-array clock-tree-array signoff-array picture-array
+.PHONY: cts-array global-route-array route-array eco-array finish-array clock-tree-array signoff-array picture-array
 cts-array: $(ARRAY_OUT)/4_cts.odb
+global-route-array: $(ARRAY_OUT)/5_1_grt.odb
 route-array: $(ARRAY_OUT)/5_route.odb
 eco-array: $(ARRAY_OUT)/5_1_eco.odb
 finish-array: $(ARRAY_OUT)/6_final.odb $(ARRAY_OUT)/6_final.gds

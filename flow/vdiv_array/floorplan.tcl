@@ -436,9 +436,12 @@ for {set row [expr {$tiles_per_column - 1}]} {$row >= 0} {incr row -1} {
         }
     }
 }
+# Every second M5 track and every free M7 track spread each side over about 47 um, so that the operand register
+# and the delay cells of its inputs stand under the pins; every track of both gave 32 um, and the register and its
+# hold delay crowded the corners of the spine foot (runs/array-11-route.rst).
 set gap 1.0
-set west_end [place_edge_pins $operand_west south {M5 1 M7 1} [expr {$spine_centre - $gap}] 0]
-set east_end [place_edge_pins $operand_east south {M5 1 M7 1} [expr {$spine_centre + $gap}] $die_width]
+set west_end [place_edge_pins $operand_west south {M5 2 M7 1} [expr {$spine_centre - $gap}] 0]
+set east_end [place_edge_pins $operand_east south {M5 2 M7 1} [expr {$spine_centre + $gap}] $die_width]
 puts [format "floorplan: operand pins from %.2f to %.2f um, %.1f and %.1f um from the spine centre" \
     $west_end $east_end [expr {$spine_centre - $west_end}] [expr {$east_end - $spine_centre}]]
 

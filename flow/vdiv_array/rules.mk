@@ -48,7 +48,8 @@ $(ARRAY_OUT)/tile_views.sha: FORCE | $(ARRAY_OUT)/.dirs
 # Floorplan: scan flops, die, tiles, keep-out, regions, pins, taps and power grid
 $(ARRAY_OUT)/2_floorplan.odb.sha: $(ARRAY_OUT)/synth.v $(ARRAY_OUT)/tile_views.sha FORCE
 	@$(STAMP) $@ $< $(ARRAY_OUT)/tile_views.sha $(vdiv_array_COMMON) $(vdiv_array_SDC) $(ARRAY_STAGES)/floorplan.tcl \
-	    $(vdiv_array_DIR)/floorplan.tcl $(vdiv_array_DIR)/pdn.tcl $(ARRAY_STAGES)/scan_swap.tcl
+	    $(vdiv_array_DIR)/floorplan.tcl $(vdiv_array_DIR)/pdn.tcl $(ARRAY_STAGES)/scan_swap.tcl \
+	    $(ARRAY_STAGES)/operand_delay.tcl
 
 $(ARRAY_OUT)/2_floorplan.odb: $(ARRAY_OUT)/2_floorplan.odb.sha
 	@echo "== floorplan vdiv_array"

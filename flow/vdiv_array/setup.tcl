@@ -41,9 +41,12 @@ set macro_row_halo 1.08
 # Units of each placement region, by instance name; a later list takes cells from an earlier one
 # The tag FIFO's read pointer, the result-stall counter and the early-retired counts sit with completion in the
 # pocket, because they change in the cycle of the result handshake and are read only through the register port.
-# The FIFO's entries and write pointer stay in the south band, where the accepted transfer writes them.
+# The column sums of the early-retired counts and their counter join them: from the south band, the sums' adders
+# and the spine's length missed setup by 36.5 ps at global route. The FIFO's entries and write pointer stay in the
+# south band, where the accepted transfer writes them.
 set south_band_units {u_issue. u_regport. u_registers. u_core_reset. u_reg_reset. u_handshake_reset.}
-set pocket_units {u_result. u_issue.u_tag_fifo.read_pointer u_registers.u_result_stall_cycles. u_registers.g_report}
+set pocket_units {u_result. u_issue.u_tag_fifo.read_pointer u_registers.u_result_stall_cycles. u_registers.g_report
+    u_registers.west_count u_registers.east_count u_registers.u_elements_retired_early.}
 set spine_head_units {u_result.g_slot u_result.res_tag u_result.res_flags u_result.u_gate_status}
 set region_type INCLUSIVE
 
@@ -75,6 +78,10 @@ set timing_repair_passes 10
 
 # Routing
 set top_routing_layer M7
+# Clocks route on M6 and M7, whose resistance is about 60% of M5's. With clocks free to use M2 to M7, the top's flops
+# spread from 486 to 684 ps at SS on the routed wires, against 433 to 489 ps on the tree's estimate; from M5 441 to
+# 570 ps, from M4 443 to 606 ps, and from M6 408 to 497 ps.
+set clock_bottom_layer M6
 set routing_adjustment 0.25
 
 # Before each legalization, move cells that repair put over a tile, the keep-out or the side channel beside them,

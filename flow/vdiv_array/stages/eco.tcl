@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
         lappend placed $inst
     }
 }
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 global_route -start_incremental
 set_dont_use {*_ASAP7_75t_SL}
 repair_design -slew_margin 10 -cap_margin 10
@@ -48,7 +49,8 @@ set eco_setup_margin_ps 5
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes -verbose
 unset_dont_use {HB*_ASAP7_75t_L}
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 50 -max_passes $timing_repair_passes -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 50 \
+    -max_passes $timing_repair_passes -verbose
 set_place_dont_use
 foreach inst $placed {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -75,8 +77,8 @@ dict for {name pins} [net_signatures $block] {
 puts "eco: removed the wires of $rewired changed nets"
 
 # Route the changed nets in detail
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
-    -output_drc $out/reports/5_1_eco_drc.rpt -output_maze $out/logs/5_1_eco_maze.log -verbose 1
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+detailed_route -output_drc $out/reports/5_1_eco_drc.rpt -output_maze $out/logs/5_1_eco_maze.log -verbose 1
 global_connect
 
 # Report and save

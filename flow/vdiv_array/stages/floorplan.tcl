@@ -10,6 +10,9 @@ link_design $design
 # Scan flops, ahead of the regions, since a swapped flop is a new instance
 source $::env(BLOCK_DIR)/stages/scan_swap.tcl
 
+# Hold delay of the operand inputs at their pins, ahead of the regions, which take the new cells by their loads
+source $::env(BLOCK_DIR)/stages/operand_delay.tcl
+
 # Die, tiles, keep-out, regions and pins
 source $::env(BLOCK_DIR)/floorplan.tcl
 

@@ -1,0 +1,143 @@
+# Top global route stage
+
+source $::env(BLOCK_DIR)/stages/backend.tcl
+set ::clock_tree_built 1
+load_top_corners 4_cts
+
+# Take the tree builder's rule off every clock net
+# Global route gave up the rule on one congested clock net in the south band at a time, and began its congestion
+# iterations again after each.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "route: rule taken off $ruled clock nets"
+
+# Route globally from M2 to M7, clocks on the upper layers only; M8 and M9 carry the supply only
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+# Stop the congestion iterations after 5 and leave what overflows to the detailed router
+# With the hold buffers of the operand inputs in the south band, 20 extra iterations took 25 minutes without
+# converging, and then the router took the tree's rule off a clock net and began 20 more.
+tee -file $out/reports/5_1_grt_congestion.txt [list global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $out/reports/5_1_grt_overflow.rpt -verbose]
+estimate_parasitics -global_routing
+puts [join [concat [corner_slacks $corners] [clock_balance_lines]] "\n"]
+
+# Mean SS arrival at the flops of the ungated registers' tree and at the other flops of the core clock, in ps
+proc register_tree_gap {} {
+    global tile_master
+    set registers {}
+    set others {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $tile_master} continue
+        if {[get_property [lindex [get_property $pin clocks] 0] full_name] ne "clk"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match *clk_regs* [get_full_name [get_nets -of_objects $pin]]]} {
+            lappend registers $arrival
+        } else {
+            lappend others $arrival
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - [tcl::mathop::+ {*}$others] / [llength $others]}]
+}
+
+# Delay buffers that the tree builder put ahead of the ungated registers' tree, nearest that tree first
+proc register_tree_delay_buffers {} {
+    set block [ord::get_db_block]
+    set head [$block findInst clkbuf_regs_0_clk]
+    if {$head eq "NULL"} {
+        error "route: no head clkbuf_regs_0_clk of the ungated registers' tree"
+    }
+    set chain {}
+    while 1 {
+        set driver ""
+        foreach iterm [[[$head findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+        lappend chain $driver
+        set head $driver
+    }
+    return $chain
+}
+
+# Take delay buffers off the ungated registers' tree until it is within half a buffer of the other flops
+# The tree builder balances that tree, whose trunk runs along the south band to its west end, against the clock
+# gates' tree on estimated wires. Routed, its flops came 70 to 80 ps later at SS than the others, which broke hold
+# from them and into them from the register port's clock.
+set gap [register_tree_gap]
+set removed 0
+set chain [register_tree_delay_buffers]
+set block [ord::get_db_block]
+puts [format "route: ungated registers %.1f ps after the other flops at SS, %d delay buffers ahead of them" $gap \
+    [llength $chain]]
+global_route -start_incremental
+foreach buffer $chain {
+    set name [$buffer getName]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {$gap < $delay / 2} break
+    set gap [expr {$gap - $delay}]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+}
+global_route -end_incremental -allow_congestion
+
+# Estimate from placement once before the routed estimate, since repair stops on the routed estimate alone after the
+# edits above (EST-0104, inconsistent parasitics state)
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set gap [register_tree_gap]
+puts [format "route: %d delay buffers removed, ungated registers %.1f ps after the other flops at SS" $removed $gap]
+puts [join [concat [corner_slacks $corners] [clock_balance_lines]] "\n"]
+
+# Repair slew and capacitance on the routed wires in LVT, with a margin for extraction
+set_dont_use {*_ASAP7_75t_SL}
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use {*_ASAP7_75t_SL}
+set_place_dont_use
+
+# Repair setup at SS to 10 ps and hold to 10 ps, then legalize and reroute what moved
+set route_setup_margin_ps 10
+set hold_margin_ps 10
+repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes $timing_repair_passes -verbose
+unset_dont_use {HB*_ASAP7_75t_L}
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $route_setup_margin_ps -max_buffer_percent 50 \
+    -max_passes $timing_repair_passes -verbose
+set_place_dont_use
+global_route -start_incremental
+before_legalize
+detailed_placement
+tee -append -file $out/reports/5_1_grt_congestion.txt [list global_route -end_incremental -allow_congestion -verbose]
+check_placement -verbose
+global_connect
+
+# Repair antennas on the global route
+set antennas [check_antennas -report_file $out/reports/5_1_grt_antennas.txt]
+puts "route: $antennas antenna violations after global route"
+if {$antennas} {
+    repair_antennas -iterations 5
+    check_placement -verbose
+}
+
+# Report and save the global route
+estimate_parasitics -global_routing
+stage_report 5_1_grt
+set share [stage_summary 5_1_grt]
+append_corner_summary 5_1_grt [concat [corner_slacks $corners] [clock_balance_lines]]
+save_stage 5_1_grt
+check_slvt_share route $share
