@@ -29,7 +29,37 @@ puts "abstract: wrote $views/${design}_$corner.lib"
 # LEF and pin order, once
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    puts "abstract: wrote $views/$design.lef"
+
+    # Clip the obstructions to the outline
+    # The writer extends each layer's obstruction 23 nm past the block's edge, over its own edge pins, and the top's
+    # detailed router then found no access point for some of them (DRT-0073, kill_in of the tile).
+    set die [[ord::get_db_block] getDieArea]
+    set width [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    set handle [open $views/$design.lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set clipped 0
+    set in_obstruction 0
+    set result {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1]} {
+            set box [list [expr {max($x0, 0)}] [expr {max($y0, 0)}] [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+            if {$box ne [list $x0 $y0 $x1 $y1]} {
+                incr clipped
+            }
+            set line "$lead[join $box { }] ;"
+        }
+        lappend result $line
+    }
+    set handle [open $views/$design.lef w]
+    puts -nonewline $handle [join $result "\n"]
+    close $handle
+    puts "abstract: wrote $views/$design.lef, $clipped obstructions clipped to the outline"
 
     set block [ord::get_db_block]
     set die [$block getDieArea]
