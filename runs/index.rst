@@ -144,6 +144,33 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 8,269
      - -
      - -
+   * - ``tile-06-signoff``, sign-off (SIGNOFF PASS)
+     - tile
+     - GDS, sign-off
+     - +20.4 (sign-off)
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 2,253
+   * - ``array-12-operand-delay``, run A
+     - top
+     - global route after the tree
+     - -36.5
+     - -
+     - -4.3
+     - 73
+     - -
+     - -
+   * - ``array-12-operand-delay``, run B
+     - top
+     - global route after the tree
+     - -107.4
+     - -
+     - -3.7
+     - 183
+     - -
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing).

@@ -175,16 +175,14 @@ estimate_parasitics -placement
 puts [join [concat [clock_balance_lines] [corner_slacks $corners]] "\n"]
 
 # Repair setup at SS to 40 ps for the routed wires, then hold to 10 ps
-# Flat timing reads hold across a tile's pins a few ps worse than the tile's model does. The operand inputs miss hold
-# by up to 105 ps at SS, since their budget counts from the mean arrival with 5% derates on the whole tree, so hold
-# repair may use the kit's delay cells and add buffers up to half the cell count.
+# Flat timing reads hold across a tile's pins a few ps worse than the tile's model does. The operand inputs have
+# their delay cells from the floorplan, so hold repair uses plain buffers: an HB4xp67 that it put on the port net of
+# iss_kill drove 9.9 fF in 175 ps and missed setup into the kill counter by 107 ps after global route.
 set cts_setup_margin_ps 40
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $timing_repair_passes -verbose
-unset_dont_use {HB*_ASAP7_75t_L}
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $cts_setup_margin_ps -max_buffer_percent 50 \
     -max_passes $timing_repair_passes -verbose
-set_place_dont_use
 
 # Legalize
 before_legalize

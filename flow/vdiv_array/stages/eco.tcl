@@ -48,7 +48,6 @@ set_place_dont_use
 set eco_setup_margin_ps 5
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes -verbose
-unset_dont_use {HB*_ASAP7_75t_L}
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 50 \
     -max_passes $timing_repair_passes -verbose
 set_place_dont_use
