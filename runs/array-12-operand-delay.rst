@@ -105,7 +105,12 @@ Global route after the tree
      - -107.4 ps
      - -3.7 ps
      - 
- 
+   * - C: as B, hold repair with buffers only, tile abstract clipped
+     - 177
+     - -71.0 ps
+     - -18.3 ps
+     - 75.5 ps
+
 Run A's worst path ran from the per-tile early-retired counts in the pocket to their column sums in the south band
 (-36.5 ps), through the popcount adders and six wire buffers up the spine. Run B moved the sums and their counter
 into the pocket with the counts. That path left the list, but the worst path became ``iss_kill`` into the kill
@@ -122,7 +127,11 @@ counter (-107.4 ps), through a hold buffer that the tree's repair had put on the
    u_registers.u_kills.count[11]_reg/D       1551.9
 
 The issue inputs need hold delay for the same reason as the operands, and the repair puts it where all of a port's
-loads share it. That is still open.
+loads share it. Run C keeps the kit's delay cells out of hold repair, which then added 1,057 buffers at the tree,
+mostly on scan shift paths of the flow's mode, and 120 at global route. Its worst setup path starts at ``reg_rst_n``
+and reaches the result-stall counter through the test-mode bypass of the reset synchronizers (-71.0 ps at SS). That
+path exists only in the flow's mode, which leaves ``test_mode`` free; sign-off's functional mode holds it low and
+its shift mode times the bypass at 10 ns. The flow's constraints do not exclude it yet.
 
 What did not run
 ----------------

@@ -171,6 +171,24 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 183
      - -
      - -
+   * - ``array-12-operand-delay``, run C
+     - top
+     - global route after the tree
+     - -71.0
+     - -
+     - -18.3
+     - 177
+     - -
+     - -
+   * - ``array-13-detailed-route``
+     - top
+     - detailed route, not finished
+     - -
+     - -
+     - -
+     - -
+     - 402 (router, iteration 12)
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing).
