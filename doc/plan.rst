@@ -319,11 +319,14 @@ South band, spine head and pocket
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The operand pins may lie up to 60 um from the spine's centre on each side, with the bits of the farthest tiles
-nearest the centre. The flow packs them within 32.3 um of the centre, so that no operand wire has to cross sideways
-into the spine foot, and spreads the operand register under them in a band 21.6 um high. The spine head is the top
-30 um of the spine and holds the result register (about 1,040 flops) under the result pins. The pocket, W x H/2 above
-the west column, holds completion, the tag FIFO's read pointer, the result-stall counter and the early-retired
-counts. The tag FIFO's entries and write pointer, which the accepted transfer writes, stay in the south band.
+nearest the centre. The flow spreads them to 47.9 um of the centre on every second M5 track and every free M7 track,
+and spreads the operand register under them in a band 25.92 um high. Each operand input passes two ``HB4xp67`` delay
+cells (about 120 ps at SS, 65 ps at FF) between its pin and the register, because its hold budget counts from the
+mean clock arrival of the whole tree with 5% derates. The band is taller than the plan's 20 um because the register
+and these cells filled 86 to 88% of a 21.6 um band under the spine. The spine head is the top 30 um of the spine and
+holds the result register (about 1,040 flops) under the result pins. The pocket, W x H/2 above the west column, holds
+completion, the tag FIFO's read pointer, the result-stall counter, the early-retired counts, their column sums and
+their counter. The tag FIFO's entries and write pointer, which the accepted transfer writes, stay in the south band.
 
 Die
 ~~~
@@ -340,10 +343,10 @@ The flow computes the die from the tile's abstract view (85.32 x 43.2 um):
      - west channel 4.32, west column 85.32, spine 72.024, east column 85.32, east channel 4.32
      - 251.304 um
    * - Height
-     - south band 21.6, eight tiles of 43.2, pocket and keep-out row 21.6, north channel 4.32
-     - 393.120 um
+     - south band 25.92, eight tiles of 43.2, pocket and keep-out row 21.6, north channel 4.32
+     - 397.440 um
 
-The keep-out is 85.32 x 21.6 um at (161.664, 371.52), which leaves a channel of 4.32 um between it and tile 15. Every
+The keep-out is 85.32 x 21.6 um at (161.664, 375.84), which leaves a channel of 4.32 um between it and tile 15. Every
 channel is 4.32 um, against the limit of 10 um.
 
 Clocks

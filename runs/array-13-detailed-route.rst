@@ -62,3 +62,39 @@ spine foot (x = 85 to 95 um, y = 10 to 25 um), mostly end-of-line keep-out and s
 route had its horizontal overflow. Cells fill 86 to 88% of the south band under the spine at both corners and in
 the middle, counted on the global route's database; the west corner also carries the western operand wires and the
 register port's and counters' wires into the spine.
+   [INFO DRT-0199]   Number of violations = 348.
+   [INFO DRT-0199]   Number of violations = 322.
+   [INFO DRT-0199]   Number of violations = 310.
+
+From the tenth iteration on, a single worker was left on the hot spot, and each iteration took six to eight minutes.
+The run was stopped after 15 iterations with 310 violations, so it saved no database.
+
+Taller south band
+-----------------
+
+The south band was then made 25.92 um high in place of 21.6 (16 more rows), which makes the die 251.304 x 397.44 um.
+The same flow, in a build folder of its own, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - South band
+     - Overflow, first global route after the tree
+     - Overflow after repair
+     - Setup at SS
+     - Hold at FF
+     - Clock skew at SS
+   * - 21.6 um
+     - 62
+     - 177
+     - -71.0 ps
+     - -18.3 ps
+     - 75.5 ps
+   * - 25.92 um
+     - 0
+     - 40
+     - -26.1 ps
+     - -18.8 ps
+     - 90.8 ps
+
+Its clock latency reads 386.3 to 477.1 ps at SS. The detailed route of that global route was started next.

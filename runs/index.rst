@@ -180,14 +180,23 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 177
      - -
      - -
-   * - ``array-13-detailed-route``
+   * - ``array-13-detailed-route``, south band 21.6 um
      - top
-     - detailed route, not finished
+     - detailed route, stopped
      - -
      - -
      - -
      - -
-     - 402 (router, iteration 12)
+     - 310 (router, iteration 15)
+     - -
+   * - ``array-13-detailed-route``, south band 25.92 um
+     - top
+     - global route after the tree
+     - -26.1
+     - -
+     - -18.8
+     - 40
+     - -
      - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),

@@ -31,7 +31,10 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7* ICG*_ASA
 # Floorplan
 set tiles_per_column 8
 set chain_pin scan_in\[0\]
-set south_band_height 21.6
+# The south band holds the operand register and its inputs' delay cells under the pins. At 21.6 um, cells filled 86
+# to 88% of it under the spine, and the detailed router stalled at the spine foot's west corner (348 violations after
+# 13 iterations). At 25.92 um, global route after the tree overflowed by 40 in place of 177.
+set south_band_height 25.92
 set spine_head_height 30.0
 set channel_width 4.32
 set spine_track_use 0.5
