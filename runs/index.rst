@@ -198,6 +198,15 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 40
      - -
      - -
+   * - ``array-14-first-signoff``
+     - top
+     - GDS, partial sign-off
+     - -52.8 (sign-off)
+     - -462.6
+     - -63.8
+     - 0
+     - 0 router, DRC not run
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing).
