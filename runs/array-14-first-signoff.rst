@@ -76,5 +76,7 @@ not run.
 What did not run
 ----------------
 
-The project's own checks on the final top (clock tree script, flat timing, scan shift, IR split) and the sign-off
-checks listed above as not run.
+The project's own checks on the final top: flat timing, scan shift and the IR split did not run, and the clock tree
+script (``scripts/clock_tree.tcl``) stopped at its 15-minute time-out at SS and at TT, so it gave no figure. The
+sign-off checks listed above as not run. The final top was built in a folder of its own, so ``build/vdiv_array``
+still holds the 21.6 um band's databases until the next ``make route-array``.
