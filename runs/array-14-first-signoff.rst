@@ -76,7 +76,11 @@ not run.
 What did not run
 ----------------
 
-The project's own checks on the final top: flat timing, scan shift and the IR split did not run, and the clock tree
+The project's own checks on the final top: scan shift and the IR split did not run. Flat timing at SS
+(``scripts/flat_timing.tcl``, run by hand on these databases) read the top through the tile models first and gave
+-445.3 ps of setup and -420.4 ps of hold on the tile-boundary paths, far from sign-off's figures on the same views,
+which is not understood yet; its flat view (330,703 cells) had not finished after 15 minutes and was stopped, so it
+gave no comparison. The clock tree
 script (``scripts/clock_tree.tcl``) stopped at its 15-minute time-out at SS and at TT, so it gave no figure. The
 sign-off checks listed above as not run. The final top was built in a folder of its own, so ``build/vdiv_array``
 still holds the 21.6 um band's databases until the next ``make route-array``.
