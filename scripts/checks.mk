@@ -9,7 +9,7 @@ ARRAY_CHECK_DB ?= $(call latest_db,vdiv_array,6_final 5_route 5_grt 3_place 3_1_
 
 .PHONY: checks scan-tile scan-array vt-tile vt-array
 
-checks: scan-tile vt-tile ir-tile scan-array vt-array ir-array flat-timing
+checks: scan-tile vt-tile ir-tile scan-array vt-array ir-array flat-timing check-abutment
 
 # Scan shift through every chain
 scan-tile:
@@ -22,6 +22,14 @@ scan-array:
 	python3 scripts/scan_shift.py --level array --tile $(TILE_CHECK_DB) --tile-chains $(BUILD)/vdiv_tile/scan_chains.txt \
 	    --top $(ARRAY_CHECK_DB) --top-chains $(BUILD)/vdiv_array/scan_chains.txt \
 	    --allow-plain '*_reset.stage*_reg' --work $(CHECKS_OUT)/scan-array --threads $(THREADS)
+
+# Nets without wire on the routed top: only the tiles' abutted chain pins, which sign-off's parasitics check reads
+# as nets without parasitics
+.PHONY: check-abutment
+check-abutment:
+	@echo "== abutted nets vdiv_array on $(ARRAY_CHECK_DB)"
+	ABUT_DB=$(ARRAY_CHECK_DB) ABUT_LEFS="$(KIT_LEFS) $(TILE_VIEWS)/vdiv_tile.lef" $(OPENROAD) -no_init -no_splash \
+	    -exit -threads $(THREADS) scripts/abutted_nets.tcl | grep -E '^abutment:'
 
 # SLVT share of the cells of each level
 VT_LIMIT_PCT := 28

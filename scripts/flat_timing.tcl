@@ -28,7 +28,11 @@ proc setting {name {default ""}} {
 # Constraints of the mode and propagated clocks
 # OpenSTA passes no rising edge through a clock gate whose enable is tied high, so such an enable is marked
 # unknown and the registers behind the gate are timed.
+# The SDC places its port budgets at the registers' mean clock arrival, which it measures only once the tree is
+# declared built and the wires are read: without that, ports were timed against an ideal clock, and the model view
+# read every port path about 440 ps off (-445.3 ps setup, -420.4 ps hold at SS).
 proc constrain {sdc} {
+    set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     suppress_msg 1521
@@ -165,10 +169,10 @@ proc model_view {} {
     read_verilog [setting FLAT_TOP_NETLIST]
     link_design [setting FLAT_TOP vdiv_array]
     set tiles [tile_instances [setting FLAT_TILE_CELL vdiv_tile]]
-    constrain [setting FLAT_SDC]
     if {[setting FLAT_NO_SPEF 0] eq "0"} {
         read_spef [setting FLAT_TOP_SPEF]
     }
+    constrain [setting FLAT_SDC]
     puts "flat: model view, [llength [get_cells *]] top cells, [llength $tiles] tiles"
     set model [boundary_slacks [compared_tiles $tiles] model]
     puts [format "flat: model view worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
@@ -266,7 +270,6 @@ proc measure {} {
     read_verilog $top_netlist
     link_design $top
     set tiles [tile_instances [setting FLAT_TILE_CELL vdiv_tile]]
-    constrain $sdc
     if {$no_spef eq "0"} {
         read_spef $top_spef
     }
@@ -276,6 +279,7 @@ proc measure {} {
         }
         report_parasitic_annotation
     }
+    constrain $sdc
     puts "flat: flat view, [llength [get_cells -hierarchical *]] cells, [llength $tiles] tiles"
     set flat [boundary_slacks [compared_tiles $tiles] flat]
     puts [format "flat: flat view worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

@@ -33,13 +33,21 @@ modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through two-flop reset synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode passes each reset pin around its synchronizer straight to the logic, and the tester holds both pins steady while it shifts"
+
+# Registers by instance name, since the final netlist's scan flops drive nets of other names from QN
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.req_held", "u_regport.ack_core"]
+from = ["u_regport.req_held_reg", "u_regport.ack_core_reg"]
 reason = "four-phase register-port handshake: request into clk, acknowledge into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regport.addr_held", "u_regport.write_held", "u_regport.wdata_held", "u_regport.rdata_core"]
+from = ["u_regport.addr_held[*]_reg", "u_regport.write_held_reg", "u_regport.wdata_held[*]_reg",
+    "u_regport.rdata_core[*]_reg"]
 reason = "held steady by the handshake while the synchronized request or acknowledge is high"
 
 [[inserted]]
@@ -74,18 +82,25 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.555]
 
-# Shift mode: a quarter of the 10 ns cycle outside at every port
+# Shift mode: a quarter of the 10 ns cycle outside at every port but the asynchronous resets, as in func
 [[timing.port]]
-name = ["iss_*", "res_*", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+name = ["iss_*", "res_*", "scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
 [[timing.port]]
-name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_rst_n", "reg_ack", "reg_rdata*"]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
 modes = ["shift"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
+
+# Shift mode: the resets with no time outside, as in func, since the tester releases them asynchronously and the
+# constraints bound them to the synchronizers
+[[timing.port]]
+name = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.0]
 
 # Feed points of the power grid, written by the floorplan stage and committed
 [[rebuilt]]

@@ -1,6 +1,11 @@
 # Timing ECO route stage
 
-source $::env(FLOW_DIR)/lib/stages.tcl
+# A level with stage scripts of its own (the top) reads its macros' views through them
+if {[file exists $::env(BLOCK_DIR)/stages/common.tcl]} {
+    source $::env(BLOCK_DIR)/stages/common.tcl
+} else {
+    source $::env(FLOW_DIR)/lib/stages.tcl
+}
 read_cell_views SS
 read_db $out/$::env(STAGE_IN).odb
 

@@ -75,23 +75,14 @@ dict for {name pins} [net_signatures $block] {
 }
 puts "eco: removed the wires of $rewired changed nets"
 
-# Route the changed nets in detail
-set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
-detailed_route -output_drc $out/reports/5_1_eco_drc.rpt -output_maze $out/logs/5_1_eco_maze.log -verbose 1
-global_connect
-
-# Report and save
-set antennas [check_antennas -report_file $out/reports/5_1_eco_antennas.txt]
-set markers 0
-if {[file exists $out/reports/5_1_eco_drc.rpt]} {
-    set handle [open $out/reports/5_1_eco_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-}
-set lines [concat [list "before ECO, extracted:"] $before [list [format "%-22s %d" antenna_violations $antennas] \
-    [format "%-22s %d" router_violations $markers]]]
+# Report the repair and save for the detailed route
+# The router runs in a session of its own (flow/scripts/eco_route.tcl), as for the tile, where it crashed when
+# started after extraction in the same session.
+set lines [concat [list "extracted, before repair"] $before [list "after repair, before routing"] \
+    [corner_slacks $corners]]
 set handle [open $out/reports/5_1_eco_summary.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
-save_stage 5_1_eco
+global_connect
+save_stage 5_1_eco_place
