@@ -40,9 +40,19 @@ proc block_latency {liberty pin} {
         error "$liberty: time unit is not 1ps"
     }
     # Braces as \u007b and \u007d keep the procedure body balanced
-    if {![regexp "pin\\(\"?$pin\"?\\)\\s*\u007b(.*?)\n    \u007d" $text -> body]} {
+    # Cut the pin's group out by string search: one regular expression over the whole file took minutes.
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        set start [string first "pin($pin)" $text]
+    }
+    if {$start < 0} {
         error "$liberty: no pin $pin"
     }
+    set end [string first "\n    \u007d" $text $start]
+    if {$end < 0} {
+        error "$liberty: pin $pin has no end"
+    }
+    set body [string range $text $start $end]
     set latency {}
     foreach side {min max} {
         set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) \u007b\\s*values\\(\"(\[-0-9.eE\]+)\"\\)"
