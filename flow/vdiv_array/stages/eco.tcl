@@ -41,6 +41,66 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 global_route -start_incremental
+
+# Balance the clock gates' register groups on the extracted wires
+# The tree builder balances the branches behind the top's clock gates only coarsely: on the first routed top the
+# result slots' registers came 30 ps before the mean of the top's registers at SS and the issue unit's 30 to 60 ps
+# after it, which broke the clock skew target (112.4 ps) and port skew (59.2 ps against 55.6 ps). A group that is
+# early by at least one clock buffer gets that many buffers ahead of its gate's clock pin. Late groups are left as
+# they are.
+proc clock_gate_of {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $drivers]} {
+            return ""
+        }
+        set inst [get_cells -of_objects [lindex $drivers 0]]
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            return [get_full_name $inst]
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    }
+    return ""
+}
+proc clock_gate_groups {} {
+    global tile_master clock_port
+    set groups {}
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $tile_master} continue
+        if {[get_property [lindex [get_property $pin clocks] 0] full_name] ne $clock_port} continue
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals $arrival
+        set gate [clock_gate_of $pin]
+        if {$gate ne ""} {
+            dict lappend groups $gate $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    return [list $mean $groups]
+}
+set clock_stage_ps 17.0
+lassign [clock_gate_groups] clock_mean clock_groups
+set trimmed 0
+dict for {gate arrivals} $clock_groups {
+    set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set count [expr {min(4, int(round(($clock_mean - $group_mean) / $clock_stage_ps)))}]
+    if {$count < 1} continue
+    set inst [sta::sta_to_db_inst [get_cells $gate]]
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set index 0} {$index < $count} {incr index} {
+        set pin [get_pins $gate/CLK]
+        insert_buffer -buffer_cell [kit_cell BUFx12f LVT] -net [get_full_name [get_nets -of_objects $pin]] \
+            -load_pins $pin -location $location -buffer_name clock_trim -net_name clock_trim_net
+    }
+    puts [format "eco: %s registers at %.1f ps, %.1f ps before the mean, %d clock buffers ahead of the gate" \
+        $gate $group_mean [expr {$clock_mean - $group_mean}] $count]
+    incr trimmed $count
+}
+puts [format "eco: mean of the top's registers %.1f ps at SS, %d clock buffers added" $clock_mean $trimmed]
+
 set_dont_use {*_ASAP7_75t_SL}
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {*_ASAP7_75t_SL}
@@ -61,7 +121,7 @@ detailed_placement
 foreach inst $placed {
     $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Remove the wires of every net whose pins, cells or places changed, so that the router draws them again
 set rewired 0
