@@ -26,11 +26,10 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Ports, a quarter of the shift cycle outside, each against the clock of its domain. The reset pins are
-# asynchronous and are set apart below.
+# Ports, a quarter of the shift cycle outside, each against the clock of its domain, the reset pins too
 set core_inputs {}
 foreach port [get_ports -filter "direction == input"] {
-    if {[get_name $port] ni {clk reg_clk rst_n} && ![string match reg_* [get_name $port]]} {
+    if {[get_name $port] ni {clk reg_clk} && ![string match reg_* [get_name $port]]} {
         lappend core_inputs $port
     }
 }
@@ -46,33 +45,27 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 2500 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 set reg_outside [at_mean_arrival reg_clk]
-set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_rst_n}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$reg_outside -max 2500 $reg_inputs
 set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 2500 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
-# Resets, with no time outside, each against the clock of its domain
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$reg_outside -max 0 [get_ports reg_rst_n]
-set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
-
-# The same bounds as in functional mode. In shift mode test_mode also passes each reset pin around its
-# synchronizer, but the synchronizer's own flops still take the pin asynchronously, and the tester holds both
-# reset pins steady while it shifts. Scan enable selects every flop's scan input, so the register-port crossings
-# below carry no shifted data; they are bounded as in functional mode.
 # The resets assert asynchronously and are released through two-flop reset synchronizers (reg_rst_n into both
-# clock domains), so the wire from each pin to its synchronizers is bounded to one core cycle and has no hold check.
+# clock domains), as in functional mode. In shift mode test_mode also passes each reset pin around its synchronizer
+# to the logic, but the synchronizers' own flops still take the pins asynchronously, and the tester holds both pins
+# steady while it shifts. The wire from each pin to its synchronizers is bounded to one shift cycle, after the
+# quarter cycle outside, and has no hold check.
 set core_reset_sync [get_cells {u_core_reset.stage* u_result_reset.stage*}]
 set reg_reset_sync [get_cells {u_reg_reset.stage* u_handshake_reset.stage*}]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
-set_max_delay 1111 -ignore_clock_latency -from [get_ports reg_rst_n] -to $reg_reset_sync
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n] -to $reg_reset_sync
 set_false_path -hold -from [get_ports reg_rst_n] -to $reg_reset_sync
 
-# Register-port crossings between reg_clk and clk
+# Register-port crossings between reg_clk and clk, with the bounds of functional mode
+# Scan enable selects every flop's scan input in this mode, so these paths carry no shifted data.
 # The request and the acknowledge enter the other domain through two-flop synchronizers, so the wire to the
 # first stage is bounded to one core cycle and has no hold check.
 set request [get_cells {u_regport.req_held*}]

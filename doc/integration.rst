@@ -80,6 +80,8 @@ Test
 ----
 
 The array has sixteen scan chains. Chains 0 to 3 run through the west column of tiles and chains 4 to 7 through the
-east column, eight tiles each. Chains 8 to 15 hold the top's own flops. ``SDFHx1`` has only an inverted output, so a
+east column, eight tiles each. Chains 8 to 15 hold the top's own flops. The register port's flops, on
+``reg_clk``, form the scan-out end of chain 8, so that the chains cross between the two clocks once; drive
+``clk`` and ``reg_clk`` from one tester clock while shifting. ``SDFHx1`` has only an inverted output, so a
 chain inverts the data at every stage. The parity of each chain is listed with the chains in ``runs/``. Hold
 ``test_mode`` high during scan so that the reset synchronizers pass their pins straight through.

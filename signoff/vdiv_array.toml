@@ -82,25 +82,18 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.555]
 
-# Shift mode: a quarter of the 10 ns cycle outside at every port but the asynchronous resets, as in func
+# Shift mode: a quarter of the 10 ns cycle outside at every port
 [[timing.port]]
-name = ["iss_*", "res_*", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+name = ["iss_*", "res_*", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
 [[timing.port]]
-name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_rst_n", "reg_ack", "reg_rdata*"]
 modes = ["shift"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
-
-# Shift mode: the resets with no time outside, as in func, since the tester releases them asynchronously and the
-# constraints bound them to the synchronizers
-[[timing.port]]
-name = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 0.0]
 
 # Feed points of the power grid, written by the floorplan stage and committed
 [[rebuilt]]
