@@ -46,7 +46,7 @@ $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 
 # Finish: fill, final database, DEF, netlist, SPEF of each corner and timing on it
 $(ARRAY_OUT)/6_final.odb.sha: $(ARRAY_OUT)/$(vdiv_array_FINISH_IN).odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/finish.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/finish.tcl $(ARRAY_STAGES)/grid_vias.tcl
 
 $(ARRAY_OUT)/6_final.odb: $(ARRAY_OUT)/6_final.odb.sha
 	@echo "== finish vdiv_array"

@@ -110,6 +110,23 @@ set hold_margin_ps 10
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 50 \
     -max_passes $timing_repair_passes -verbose
+
+# Mend the hold misses that repair leaves (RSZ-0064) with a delay cell ahead of the endpoint, while its setup slack
+# allows. On the second routed top, repair stopped at -18.7 ps at FF on one counter's scan input.
+set delay_cell [kit_cell HB1xp67 LVT]
+for {set round 0} {$round < 4} {incr round} {
+    set mended 0
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin slack_max] < 60} continue
+        set net [get_nets -of_objects $pin]
+        insert_buffer -buffer_cell $delay_cell -net [get_full_name $net] -load_pins $pin -buffer_name hold_delay \
+            -net_name hold_delay_net
+        incr mended
+    }
+    puts "eco: round $round, $mended hold endpoints given a delay cell"
+    if {!$mended} break
+}
 set_place_dont_use
 foreach inst $placed {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -4,6 +4,16 @@ source $::env(BLOCK_DIR)/stages/backend.tcl
 set ::clock_tree_built 1
 load_top_corners $::env(STAGE_IN)
 
+# Straighten the grid's via stacks on M5 and M6 (grid_vias.tcl), and stop if any stack still bends
+source $::env(BLOCK_DIR)/stages/grid_vias.tcl
+set block [ord::get_db_block]
+straighten_grid_vias $block
+lassign [grid_via_stacks $block] bent places
+if {$bent} {
+    error "finish: $bent grid via stacks still bend on M5 or M6: $places"
+}
+puts "finish: every grid via stack is one rectangle on M5 and on M6"
+
 # Fill the empty sites, each with the filler of its neighbours' flavour
 set fillers {}
 foreach vt $place_vts {
