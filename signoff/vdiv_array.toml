@@ -44,6 +44,15 @@ scheme = "synchroniser"
 from = ["u_regport.req_held_reg", "u_regport.ack_core_reg"]
 reason = "four-phase register-port handshake: request into clk, acknowledge into reg_clk"
 
+# Chain 8 ends with the register port's flops, so its scan output follows a reg_clk flop, while functional mode times
+# the scan outputs against clk
+[[crossing]]
+scheme = "other"
+from = ["u_regport.*_reg"]
+to = ["scan_out[8]"]
+modes = ["func"]
+reason = "a scan output carries data only in shift mode, where one tester clock drives clk and reg_clk; in functional mode the receiver does not sample it"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.addr_held[*]_reg", "u_regport.write_held_reg", "u_regport.wdata_held[*]_reg",

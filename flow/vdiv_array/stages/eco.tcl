@@ -115,9 +115,14 @@ repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin
 # allows. On the second routed top, repair stopped at -18.7 ps at FF on one counter's scan input.
 set delay_cell [kit_cell HB1xp67 LVT]
 for {set round 0} {$round < 4} {incr round} {
+    # Take the endpoints' names first: a path object read after insert_buffer crashed OpenSTA (getProperty)
     set mended 0
+    set endpoints {}
     foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach name $endpoints {
+        set pin [get_pins $name]
         if {[get_property $pin slack_max] < 60} continue
         set net [get_nets -of_objects $pin]
         insert_buffer -buffer_cell $delay_cell -net [get_full_name $net] -load_pins $pin -buffer_name hold_delay \
