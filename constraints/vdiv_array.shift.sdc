@@ -78,9 +78,12 @@ set_false_path -hold -from $acknowledge -to [get_cells {u_regport.u_ack_sync.sta
 # Address, write flag and write data hold from the request's edge until the acknowledge falls, so the core reads
 # them only after the request's synchronizer delay. Their wires into the core domain are bounded to one core cycle
 # and have no hold check.
+# The bound ends at the core's registers, not at the ports: chain 8 ends with these flops, and its scan output,
+# which shift mode times with a quarter cycle outside, is a path of the shift itself.
 set request_held [get_cells {u_regport.addr_held* u_regport.write_held* u_regport.wdata_held*}]
-set_max_delay 1111 -ignore_clock_latency -from $request_held -to [get_clocks clk]
-set_false_path -hold -from $request_held -to [get_clocks clk]
+set core_registers [all_registers -clock clk]
+set_max_delay 1111 -ignore_clock_latency -from $request_held -to $core_registers
+set_false_path -hold -from $request_held -to $core_registers
 
 # The read data holds from the access until the request falls, so the register port reads it only after the
 # acknowledge's synchronizer delay. Its wires into reg_clk are bounded to one core cycle and have no hold check.
