@@ -141,7 +141,7 @@ chain 8's scan output was added after this run and passes alone (7 of 7).
    PASS  lock, rebuilt, size, structure, equiv, rtl, placement, grid, corners, lvs, macros, constrained,
          exceptions, sdc;  design, bench (16 of 16), coverage (own run)
    pass  power (69.4 mW at the workload, 16 tiles at 4.013 mW each), ir (VDD 0.56%, VSS 1.00%),
-         clocks (port skew within 5% of the period) -- each failed only on its stale pending row
+         clocks (port skew within 5% of the period), drc -- each failed only on its stale pending row
    FAIL  crossings    qualified/u_regport.addr_held[*]_reg: scan_out[8] takes u_regport.wdata_held[*]_reg
    ERROR gatesim      Verilator threw signal 9 (memory taken by a concurrent run)
    OPEN  slack        setup/func/SS -29.2 ps, u_issue.holdoff[0]_reg/QN to u_result.arrived[14]_reg/D, 28 endpoints
@@ -153,6 +153,10 @@ chain 8's scan output was added after this run and passes alone (7 of 7).
                       (89.583, 140.176); Corner_Spacing/M4: 1, VSS against operand_delay_iss_b_156_net at
                       (89.072, 7.044)
    N/A   antenna, frozen
+   pass  drc          208 of 1,040 windows; 158,102 markers in 15 rules that stock blocks break too, none in
+                      another rule (M5.AUX.3 and M6.AUX.3 are gone with the straightened grid vias)
+   PASS  levels
+   ERROR goals        the bench's figures are in the other run (design, bench and coverage passed there)
 
 The shift-mode output miss is the functional mode's register-port bound (1,111 ps from the held address and data
 to clk) applied to scan_out[8], which chain 8 now drives from a reg_clk flop, on top of the quarter cycle outside.
@@ -174,3 +178,11 @@ The project's own checks on the second top
 The earliest registers are the register file's report counters (``u_registers.g_report[*].count``), which the
 result-slot trim of the ECO would not have moved; the latest are the tiles' last flops and the register port's
 request synchronizer.
+
+.. image:: array-15-routed.png
+   :width: 320
+   :alt: the second routed top, metals M2 to M7 (flow/scripts/gds_picture.py)
+
+The picture is the finished GDS drawn by ``flow/scripts/gds_picture.py``: the two columns of tiles, the spine
+between them, the south band with the operand registers, the pocket and spine head in the north, and the keep-out
+in the north-east corner.
