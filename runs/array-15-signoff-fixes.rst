@@ -160,7 +160,7 @@ chain 8's scan output was added after this run and passes alone (7 of 7).
 
 The shift-mode output miss is the functional mode's register-port bound (1,111 ps from the held address and data
 to clk) applied to scan_out[8], which chain 8 now drives from a reg_clk flop, on top of the quarter cycle outside.
-The shift SDC now bounds those flops only to the core's registers; that change has not been timed yet.
+The shift SDC now bounds those flops only to the core's registers; timed again on the same database (``--only slack``), shift mode shows no output miss, and its misses are the functional mode's hold misses.
 
 The project's own checks on the second top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -207,6 +207,24 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 0
      - 0 router, DRC not run
      - -
+   * - ``array-15-signoff-fixes``, ECO before its reroute
+     - top
+     - ECO, reroute stopped at 918
+     - +8.6
+     - 0
+     - -18.7
+     - -
+     - 918 (router, pass 8)
+     - -
+   * - ``array-15-signoff-fixes``, finished from the detailed route
+     - top
+     - GDS, sign-off
+     - -29.2 (sign-off)
+     - -450.5
+     - -41.3
+     - 3 / 5 / 19
+     - 0 judged; 3 routing markers
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing).
