@@ -171,6 +171,8 @@ The project's own checks on the second top
    make vt-array         SLVT 0.3% (62 of 22,742 cells): PASS
    make ir-array         top worst 1.173% (VSS 8.21 mV at TT, 134.2 mW with 16 tiles), tile 0.307%,
                          sum 1.480% against 3%: PASS
+   make scan-array       16 chains of the routed netlists (tile 281 or 282 flops through each column, top 443 or
+                         444), 2,512 shift cycles in Verilator, 25 checks: PASS, 548 s
    clock_tree.tcl        SS 365.2 to 494.1 ps, skew 128.9 ps: FAIL
                          TT 288.8 to 390.8 ps, skew 102.0 ps: FAIL
                          FF 245.1 to 343.6 ps, skew 98.5 ps: pass
