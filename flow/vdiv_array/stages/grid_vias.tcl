@@ -9,7 +9,9 @@
 # Each two-cut M4 to M5 via becomes the kit's one-cut VIA45, whose M5 pad lies inside the M5 to M6 via's pad,
 # and the M5 fill bars go. At the edge rails, the M5 to M6 via becomes one whose M6 pad is only as tall as the M7
 # via's M6 bar. Every new shape lies inside the shapes that it replaces, so no spacing to a signal wire shrinks.
-# grid_via_stacks then checks that the M5 and M6 shapes of every stack are one rectangle each.
+# grid_via_stacks then checks that the M5 and M6 shapes of every stack in the database are one rectangle each. It
+# reads the database, not the GDS: on the first routed top it found the 56 bent edge-rail shapes, but not the other
+# stacks' cross, whose 120 nm M5 box appears only when the DEF is streamed.
 
 proc grid_via_boxes {via x y layer_name} {
     set boxes {}
@@ -22,8 +24,8 @@ proc grid_via_boxes {via x y layer_name} {
     return $boxes
 }
 
-# Area of the union of axis-aligned rectangles {x0 y0 x1 y1}, by elementary cells of their coordinates
-proc union_area {rects} {
+# The x and y coordinates of axis-aligned rectangles {x0 y0 x1 y1}, each sorted without repeats
+proc rect_coordinates {rects} {
     set xs {}
     set ys {}
     foreach rect $rects {
@@ -31,8 +33,12 @@ proc union_area {rects} {
         lappend xs $x0 $x1
         lappend ys $y0 $y1
     }
-    set xs [lsort -integer -unique $xs]
-    set ys [lsort -integer -unique $ys]
+    return [list [lsort -integer -unique $xs] [lsort -integer -unique $ys]]
+}
+
+# Area of the union of rectangles, by elementary cells of their coordinates
+proc union_area {rects} {
+    lassign [rect_coordinates $rects] xs ys
     set area 0
     for {set i 0} {$i < [llength $xs] - 1} {incr i} {
         set cx0 [lindex $xs $i]
@@ -100,15 +106,8 @@ proc grid_via_stacks {block} {
     dict for {place rects} [grid_stack_shapes $block {M5 M6}] {
         lassign $place x y layer
         if {[llength $rects] > 1} {
-            set xs {}
-            set ys {}
-            foreach rect $rects {
-                lassign $rect x0 y0 x1 y1
-                lappend xs $x0 $x1
-                lappend ys $y0 $y1
-            }
-            set box_area [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * \
-                ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+            lassign [rect_coordinates $rects] xs ys
+            set box_area [expr {([lindex $xs end] - [lindex $xs 0]) * ([lindex $ys end] - [lindex $ys 0])}]
             if {[union_area $rects] != $box_area} {
                 incr count
                 if {[llength $bent] < 4} {
