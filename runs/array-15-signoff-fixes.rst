@@ -158,6 +158,13 @@ chain 8's scan output was added after this run and passes alone (7 of 7).
    PASS  levels
    ERROR goals        the bench's figures are in the other run (design, bench and coverage passed there)
 
+Gate simulation ran again in a run of its own (``--only gatesim,mutants``, ``-j 3``), after the first attempt's
+Verilator build was killed for memory beside the other runs:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 3014 s
+
 The shift-mode output miss is the functional mode's register-port bound (1,111 ps from the held address and data
 to clk) applied to scan_out[8], which chain 8 now drives from a reg_clk flop, on top of the quarter cycle outside.
 The shift SDC now bounds those flops only to the core's registers; timed again on the same database (``--only slack``), shift mode shows no output miss, and its misses are the functional mode's hold misses.
