@@ -158,12 +158,17 @@ chain 8's scan output was added after this run and passes alone (7 of 7).
    PASS  levels
    ERROR goals        the bench's figures are in the other run (design, bench and coverage passed there)
 
-Gate simulation ran again in a run of its own (``--only gatesim,mutants``, ``-j 3``), after the first attempt's
+Gate simulation and the mutants ran in a run of their own (``--only gatesim,mutants``, ``-j 3``), after the first attempt's
 Verilator build was killed for memory beside the other runs:
 
 .. code-block:: text
 
    PASS  gatesim      24 of 24 items passed, 3014 s
+   PASS  mutants      all 90% (27 of 30 caught, 1 proved equivalent; at least 85%),
+                      control 75% (15 of 20, 1 equivalent, 1 set aside; at least 70%), 4193 s
+
+The mutants' survivors are listed in ``tests/README.rst``; mutant 20 of the earlier run is caught by the
+``positions`` vectors now, and 30 still survives them.
 
 The shift-mode output miss is the functional mode's register-port bound (1,111 ps from the held address and data
 to clk) applied to scan_out[8], which chain 8 now drives from a reg_clk flop, on top of the quarter cycle outside.
