@@ -127,7 +127,7 @@ vdiv_array_FINISH_IN=5_route``), so the finished top has no ECO and no clock tri
 ECO: the leftover hold endpoints now get a delay cell, and a second ECO session on a copy of the detailed route
 aborted in OpenSTA when the new code read a timing path after ``insert_buffer``; with the endpoint names taken
 first, the same ECO on the copy ended with setup +8.6 ps at SS and hold +0.2 ps at FF before routing (13 delay
-cells). Why the reroute converged so much slower than the first route is not known yet.
+cells). Why the reroute converged so much slower than the first route is not known yet. Routing that ECO's database on its old wires instead (every unchanged net kept) stood at 825,179 violations 40% into the first pass and was stopped, as the tile's ECO had shown, so the full reroute stays.
 
 Sign-off of the second top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
