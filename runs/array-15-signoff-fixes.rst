@@ -191,7 +191,10 @@ The project's own checks on the second top
 
 The earliest registers are the register file's report counters (``u_registers.g_report[*].count``), which the
 result-slot trim of the ECO would not have moved; the latest are the tiles' last flops and the register port's
-request synchronizer.
+request synchronizer. The trim now also takes ungated registers, grouped by their leaf clock buffer. Run on this
+database's extracted wires at SS (decisions only, nothing saved), it would put 2 to 4 buffers ahead of eight
+leaves of the ungated register tree, whose registers come 39 to 61 ps before the mean of 459.3 ps, beside the
+result slots' 31; it has not run in a full ECO.
 
 .. image:: array-15-routed.png
    :width: 320

@@ -45,9 +45,10 @@ global_route -start_incremental
 # Balance the clock gates' register groups on the extracted wires
 # The tree builder balances the branches behind the top's clock gates only coarsely: on the first routed top the
 # result slots' registers came 30 ps before the mean of the top's registers at SS and the issue unit's 30 to 60 ps
-# after it, which broke the clock skew target (112.4 ps) and port skew (59.2 ps against 55.6 ps). A group that is
-# early by at least one clock buffer gets that many buffers ahead of its gate's clock pin. Late groups are left as
-# they are.
+# after it, which broke the clock skew target (112.4 ps) and port skew (59.2 ps against 55.6 ps); on the second, the
+# register file's ungated report counters came first (365 ps against 494 ps at SS). Registers go in groups by their
+# clock gate, or by their leaf clock buffer when ungated. A group that is early by at least one clock buffer gets
+# that many buffers ahead of its gate's or leaf buffer's clock input. Late groups are left as they are.
 proc clock_gate_of {pin} {
     set net [get_nets -of_objects $pin]
     for {set depth 0} {$depth < 40} {incr depth} {
@@ -73,6 +74,13 @@ proc clock_gate_groups {} {
         set arrival [get_property $pin arrival_max_rise]
         lappend arrivals $arrival
         set gate [clock_gate_of $pin]
+        if {$gate eq ""} {
+            # An ungated register goes with the others of its leaf buffer
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver] && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                set gate [get_full_name [get_cells -of_objects $driver]]
+            }
+        }
         if {$gate ne ""} {
             dict lappend groups $gate $arrival
         }
@@ -90,12 +98,13 @@ dict for {gate arrivals} $clock_groups {
     set inst [sta::sta_to_db_inst [get_cells $gate]]
     lassign [$inst getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set input [expr {[string match ICG* [get_property [get_cells $gate] ref_name]] ? "CLK" : "A"}]
     for {set index 0} {$index < $count} {incr index} {
-        set pin [get_pins $gate/CLK]
+        set pin [get_pins $gate/$input]
         insert_buffer -buffer_cell [kit_cell BUFx12f LVT] -net [get_full_name [get_nets -of_objects $pin]] \
             -load_pins $pin -location $location -buffer_name clock_trim -net_name clock_trim_net
     }
-    puts [format "eco: %s registers at %.1f ps, %.1f ps before the mean, %d clock buffers ahead of the gate" \
+    puts [format "eco: %s registers at %.1f ps, %.1f ps before the mean, %d clock buffers ahead of its clock input" \
         $gate $group_mean [expr {$clock_mean - $group_mean}] $count]
     incr trimmed $count
 }
