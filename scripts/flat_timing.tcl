@@ -46,12 +46,18 @@ proc constrain {sdc} {
 }
 
 # Worst setup and hold slack through each tile data pin, as {pin {setup hold}}
-# Slack is read from the worst timing path through each pin, never from the pins' slack property, which
-# read up to 230 ps too high inside the tile once its SPEF was read. A pin with no path reads INF.
+# Slack is read from the worst timing path through each pin, never from the pins' slack property, which read up
+# to 230 ps too high inside the tile once its SPEF was read (and 29 ps high, 27 ps low for setup and 72 ps high for
+# hold at tile 2's pins on the second routed top). A pin with no path reads INF.
+#
+# Each path search costs about as much as timing the whole design (2 s at 330,703 cells), so pins are searched
+# together: pins whose timing endpoints are disjoint go into one group, and one search through all of a group's
+# pins returns the worst path to each endpoint. An endpoint is reached from one pin of its group only, so its path
+# runs through that pin, and a pin's worst slack is the worst over its endpoints' paths. A pin without an endpoint
+# in its fanout is searched alone.
 proc boundary_slacks {tiles view} {
-    set slacks {}
-    set count 0
     set start [clock seconds]
+    set entries {}
     foreach tile $tiles {
         foreach pin [get_pins -of_objects [get_cells $tile]] {
             set name [get_full_name $pin]
@@ -64,20 +70,94 @@ proc boundary_slacks {tiles view} {
             if {![llength $points]} {
                 error "no leaf pin behind $name"
             }
-            set worst {max INF min INF}
-            foreach path [find_timing_paths -through $points -path_delay min_max] {
-                set delay [$path min_max]
-                set slack [get_property $path slack]
-                if {[dict get $worst $delay] eq "INF" || $slack < [dict get $worst $delay]} {
-                    dict set worst $delay $slack
+            lappend entries $name $points
+        }
+    }
+
+    # Group the pins by disjoint endpoints, first fit, at most 400 pins a group
+    set groups {}
+    set alone {}
+    foreach {name points} $entries {
+        set ends [lsort -unique [lmap end [get_fanout -from $points -endpoints_only -flat] {get_full_name $end}]]
+        if {![llength $ends]} {
+            lappend alone $name $points
+            continue
+        }
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            upvar 0 group_ends_$index group_ends
+            if {[llength [dict get [lindex $groups $index] members]] >= 400} continue
+            set free 1
+            foreach end $ends {
+                if {[info exists group_ends($end)]} {
+                    set free 0
+                    break
                 }
             }
-            dict set slacks $name [list [dict get $worst max] [dict get $worst min]]
-            if {[incr count] % 500 == 0} {
-                puts "flat: $view view, $count pins in [expr {[clock seconds] - $start}] s"
+            if {!$free} continue
+            foreach end $ends {
+                set group_ends($end) $name
+            }
+            set group [lindex $groups $index]
+            dict lappend group members $name
+            dict set group points [concat [dict get $group points] $points]
+            lset groups $index $group
+            set placed 1
+            break
+        }
+        if {!$placed} {
+            set index [llength $groups]
+            upvar 0 group_ends_$index group_ends
+            foreach end $ends {
+                set group_ends($end) $name
+            }
+            lappend groups [dict create members [list $name] points $points]
+        }
+    }
+    puts [format "flat: %s view, %d pins in %d groups, %d searched alone, grouped in %d s" $view \
+        [expr {[llength $entries] / 2}] [llength $groups] [expr {[llength $alone] / 2}] \
+        [expr {[clock seconds] - $start}]]
+
+    set slacks {}
+    foreach {name points} $entries {
+        dict set worst $name {max INF min INF}
+    }
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        upvar 0 group_ends_$index group_ends
+        set group [lindex $groups $index]
+        set paths [find_timing_paths -through [dict get $group points] -path_delay min_max \
+            -group_path_count 10000000 -endpoint_path_count 1]
+        foreach path $paths {
+            set end [get_full_name [get_property $path endpoint]]
+            if {![info exists group_ends($end)]} {
+                error "a path through group $index ends at $end, outside its pins' fanout"
+            }
+            set name $group_ends($end)
+            set delay [$path min_max]
+            set slack [get_property $path slack]
+            set old [dict get $worst $name $delay]
+            if {$old eq "INF" || $slack < $old} {
+                dict set worst $name $delay $slack
+            }
+        }
+        if {($index + 1) % 20 == 0} {
+            puts "flat: $view view, [expr {$index + 1}] groups in [expr {[clock seconds] - $start}] s"
+        }
+    }
+    foreach {name points} $alone {
+        foreach path [find_timing_paths -through $points -path_delay min_max] {
+            set delay [$path min_max]
+            set slack [get_property $path slack]
+            set old [dict get $worst $name $delay]
+            if {$old eq "INF" || $slack < $old} {
+                dict set worst $name $delay $slack
             }
         }
     }
+    foreach {name points} $entries {
+        dict set slacks $name [list [dict get $worst $name max] [dict get $worst $name min]]
+    }
+    puts "flat: $view view, [expr {[llength $entries] / 2}] pins in [expr {[clock seconds] - $start}] s"
     return $slacks
 }
 
@@ -283,6 +363,11 @@ proc measure {} {
     puts "flat: flat view, [llength [get_cells -hierarchical *]] cells, [llength $tiles] tiles"
     set flat [boundary_slacks [compared_tiles $tiles] flat]
     puts [format "flat: flat view worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+    set handle [open [file rootname $table]_flat.tsv w]
+    dict for {pin pair} $flat {
+        puts $handle "$pin\t[join $pair \t]"
+    }
+    close $handle
     set model_only [lmap pin [dict keys $model] {expr {[dict exists $flat $pin] ? [continue] : $pin}}]
     set flat_only [lmap pin [dict keys $flat] {expr {[dict exists $model $pin] ? [continue] : $pin}}]
     if {[llength $model_only] || [llength $flat_only]} {
