@@ -45,6 +45,11 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The kit cells' slew limit on every pin, the tiles' too: the tile's timing views give their pins no max_transition,
+# so without this neither repair nor sign-off held the tile inputs to it (on the second routed top, 283 tile pins
+# were over 320 ps at SS, up to 1,288 ps at g_tile[7].u_tile/in_valid)
+set_max_transition 320 [current_design]
+
 # Core clock ports: operands, issue control, results
 set outside [at_mean_arrival clk]
 set operands [get_ports {iss_a* iss_b* iss_mask*}]

@@ -43,7 +43,7 @@ set before_nets [net_signatures $block]
 set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
+        lappend placed $inst [[$inst getMaster] getName]
     }
 }
 global_route -start_incremental
@@ -54,13 +54,17 @@ set_place_dont_use
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes \
     -verbose
-foreach inst $placed {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+# Cells that repair resized are legalized with the new ones: locked in place, a wider master overlaps its neighbour
+set locked {}
+foreach {inst master} $placed {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
-foreach inst $placed {
+check_placement -verbose
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_route -end_incremental

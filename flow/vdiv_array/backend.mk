@@ -36,12 +36,12 @@ $(ARRAY_OUT)/5_route.odb: $(ARRAY_OUT)/5_route.odb.sha
 
 # Timing ECO on the extracted wires of the routed database
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/eco.tcl flow/scripts/eco_route.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/eco.tcl $(ARRAY_STAGES)/eco_route.tcl
 
 $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	@echo "== timing ECO vdiv_array"
 	$(call run_array_stage,5_1_eco,$(ARRAY_STAGES)/eco.tcl)
-	STAGE_IN=5_1_eco_place $(call run_array_stage,5_1_eco_route,flow/scripts/eco_route.tcl)
+	STAGE_IN=5_1_eco_place $(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_eco_summary.txt
 
 # Finish: fill, final database, DEF, netlist, SPEF of each corner and timing on it

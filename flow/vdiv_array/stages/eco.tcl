@@ -36,7 +36,7 @@ set before_nets [net_signatures $block]
 set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
+        lappend placed $inst [[$inst getMaster] getName]
     }
 }
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
@@ -142,33 +142,45 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$mended} break
 }
 set_place_dont_use
-foreach inst $placed {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+# Cells that repair resized stay free with the new ones: locked in place, a wider master overlapped its neighbour
+# (91 pairs on the second routed top), and the router could not clear the overlaps (918 violations after eight
+# passes of the reroute).
+set locked {}
+foreach {inst master} $placed {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
+puts "eco: [llength $locked] of [expr {[llength $placed] / 2}] placed cells locked, the rest legalized with the new"
 before_legalize
 detailed_placement
-foreach inst $placed {
+# Stop on any overlap or off-site cell before the router sees it
+check_placement -verbose
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -allow_congestion
 
 # Remove the wires of every net whose pins, cells or places changed, so that the router draws them again
+# (global_route -end_incremental has already removed those of the nets that it routed again)
+set changed 0
 set rewired 0
 dict for {name pins} [net_signatures $block] {
     if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $pins} continue
+    incr changed
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr rewired
     }
 }
-puts "eco: removed the wires of $rewired changed nets"
+puts "eco: $changed nets new or changed, $rewired of them still had wires, removed"
 
 # Report the repair and save for the detailed route
-# The router runs in a session of its own (flow/scripts/eco_route.tcl), as for the tile, where it crashed when
+# The router runs in a session of its own (eco_route.tcl), as for the tile, where it crashed when
 # started after extraction in the same session.
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $out/reports/5_1_eco_electrical.txt
 set lines [concat [list "extracted, before repair"] $before [list "after repair, before routing"] \
     [corner_slacks $corners]]
 set handle [open $out/reports/5_1_eco_summary.txt w]
