@@ -63,22 +63,28 @@ ir-array:
 	    $(if $(IR_TOP_SPEF),--top-spef $(IR_TOP_SPEF)) --tile-lib $(BUILD)/vdiv_tile/views/vdiv_tile_TT.lib \
 	    --work $(CHECKS_OUT)/ir-array
 
-# Top timing through the tile models against flat timing, one corner a session
+# Top timing through the tile models against flat timing, one corner a session, the three side by side
+# (about 6 GB each at 330,703 cells)
 STA ?= sta
 FLAT_CORNERS := SS TT FF
 
 .PHONY: flat-timing
 
 flat-timing:
-	@status=0; \
+	@mkdir -p $(CHECKS_OUT)/flat; rm -f $(CHECKS_OUT)/flat/flat_*.status; \
 	for corner in $(FLAT_CORNERS); do \
-	    echo "== flat timing vdiv_array at $$corner"; \
-	    mkdir -p $(CHECKS_OUT)/flat; \
-	    CORNER=$$corner FLAT_SDC=constraints/vdiv_array.func.sdc FLAT_MAX_DIFF_PS=10 \
+	    ( CORNER=$$corner FLAT_SDC=constraints/vdiv_array.func.sdc FLAT_MAX_DIFF_PS=10 \
 	        FLAT_TOP_NETLIST=$(BUILD)/vdiv_array/6_final.v FLAT_TILE_NETLIST=$(BUILD)/vdiv_tile/6_final.v \
 	        FLAT_TOP_SPEF=$(BUILD)/vdiv_array/6_final_$$corner.spef FLAT_TILE_SPEF=$(BUILD)/vdiv_tile/6_final_$$corner.spef \
 	        FLAT_TILE_LIB=$(BUILD)/vdiv_tile/views/vdiv_tile_$$corner.lib FLAT_TABLE=$(CHECKS_OUT)/flat/model_$$corner.tsv \
-	        $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl | tee $(CHECKS_OUT)/flat/flat_$$corner.log \
-	        | grep -E '^(flat:|[0-9]+ passed)' || status=1; \
+	        $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl >$(CHECKS_OUT)/flat/flat_$$corner.log 2>&1 \
+	        && echo 0 >$(CHECKS_OUT)/flat/flat_$$corner.status || echo $$? >$(CHECKS_OUT)/flat/flat_$$corner.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    echo "== flat timing vdiv_array at $$corner"; \
+	    grep -E '^(flat:|[0-9]+ passed)' $(CHECKS_OUT)/flat/flat_$$corner.log; \
+	    test "$$(cat $(CHECKS_OUT)/flat/flat_$$corner.status)" = 0 || status=1; \
 	done; \
 	exit $$status
