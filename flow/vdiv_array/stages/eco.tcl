@@ -113,6 +113,76 @@ puts [format "eco: mean of the top's registers %.1f ps at SS, %d clock buffers a
 set_dont_use {*_ASAP7_75t_SL}
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {*_ASAP7_75t_SL}
+
+# Repeaters on the nets that repair leaves over the slew limit
+# On the second routed top, repair_design left 15 pins over 320 ps, up to 551.5 ps at g_tile[3].u_tile/in_fmt[0]:
+# such a net runs from one driver along a column of tiles to the same input of four of them, and a second
+# repair_design found the violations but inserted nothing; with -max_wire_length 60 it inserted 7,460 buffers.
+# Each such net gets a buffer halfway between its driver and its farthest violating load, which takes over every
+# violating load of the net. The violators are read from the timer's report; a line that does not parse stops the
+# stage.
+proc slew_violators {path} {
+    report_check_types -max_slew -violators -digits 1 > $path
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pins {}
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+            error "eco: unparsed slew report line: $line"
+        }
+        lappend pins $name
+    }
+    return $pins
+}
+proc pin_xy {pin} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} {
+        return {}
+    }
+    lassign [$db_pin getAvgXY] found x y
+    if {!$found} {
+        lassign [[$db_pin getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+set repeaters 0
+for {set round 0} {$round < 4} {incr round} {
+    set by_net {}
+    foreach name [slew_violators $out/reports/5_1_eco_slew_$round.txt] {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input"} continue
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    if {![dict size $by_net]} break
+    dict for {net loads} $by_net {
+        set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+        set from [expr {[llength $driver] == 1 ? [pin_xy $driver] : {}}]
+        if {![llength $from]} {
+            puts "eco: net $net has no single cell driver, left as it is"
+            continue
+        }
+        lassign $from x0 y0
+        set far 0
+        set to $from
+        foreach load $loads {
+            lassign [pin_xy $load] x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$distance > $far} {
+                set far $distance
+                set to [list $x $y]
+            }
+        }
+        lassign $to x1 y1
+        set location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+        insert_buffer -buffer_cell [kit_cell BUFx12f LVT] -net $net -load_pins $loads -location $location \
+            -buffer_name slew_repeater -net_name slew_repeater_net
+        incr repeaters
+    }
+    puts "eco: slew round $round, [dict size $by_net] nets given a repeater"
+}
+puts "eco: $repeaters slew repeaters"
 set_place_dont_use
 set eco_setup_margin_ps 5
 set hold_margin_ps 10
