@@ -223,10 +223,23 @@ foreach {inst master} $placed {
     }
 }
 puts "eco: [llength $locked] of [expr {[llength $placed] / 2}] placed cells locked, the rest legalized with the new"
+# New and resized cells keep a free site on each side, so that the router reaches their pins: legalized flush
+# into the gaps of the south band next to the spine foot (up to 615 cells in 10 x 10 um), they left the reroute at
+# 1,396 violations after nine passes, nearly all within 20 um of the band's corner with the spine. With the
+# padding it was at 1,152 after seven passes (1,554 without), still stalled at that corner.
+set free_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        lappend free_cells [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $free_cells] -left 1 -right 1
 before_legalize
 detailed_placement
 # Stop on any overlap or off-site cell before the router sees it
 check_placement -verbose
+set_placement_padding -instances [get_cells $free_cells] -left 0 -right 0
+puts "eco: [llength $free_cells] new or resized cells legalized with a site free on each side"
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
