@@ -225,7 +225,35 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 3 / 5 / 19
      - 0 judged; 3 routing markers
      - -
+   * - ``array-16-eco-reroute``, ECO with the overlaps fixed and the tiles' slew limit (8e22b9b, cacc483)
+     - top
+     - ECO reroute, stopped at pass 8
+     - +10.3 (before routing)
+     - 0
+     - +0.2
+     - -
+     - 1,396 (router, pass 8)
+     - -
+   * - ``array-16-eco-reroute``, same with a free site beside new cells (6fd5a06)
+     - top
+     - ECO reroute, stopped at pass 9
+     - +10.3 (before routing)
+     - 0
+     - +0.2
+     - -
+     - 1,122 (router, pass 9)
+     - -
+   * - ``array-16-eco-reroute``, sign-off's electrical check with the new SDC (second routed top)
+     - top
+     - sign-off, one check
+     - -29.2 (sign-off)
+     - -
+     - -41.3
+     - -
+     - 589 slew pins at SS
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
-``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing).
+``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;
+its grouped search and the figures on the second routed top are in ``array-16-eco-reroute``).
 Sign-off's recorded figures are in ``signoff.csv``, which ``signoff run --record`` writes.

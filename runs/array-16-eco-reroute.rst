@@ -1,0 +1,177 @@
+Top timing ECO: reroute, slew at the tiles' pins, flat timing
+==============================================================
+
+This record covers the top's timing ECO on the second routed top (``runs/array-15-signoff-fixes.rst``, flow of
+``73562bd``), the slew limit on the tiles' pins that it brought to light, and the flat timing script's speed.
+
+Why the ECO's reroute did not converge
+--------------------------------------
+
+The ECO of ``b94710e`` locked every placed cell around legalization, resized cells too. A dump of
+``5_1_eco_place.odb`` against ``5_route.odb`` (instance masters, places and net pins) found 153 resized cells in
+place, 91 of them overlapping a neighbour in the same row; every changed net had lost its wire. Overlapping cells
+leave the router pin-access conflicts that it cannot clear, which fits the reroute that stalled at 918
+violations. From ``8e22b9b`` the ECO keeps only cells with their old master locked, legalizes the rest with the new
+ones and stops on ``check_placement``.
+
+Keeping the unchanged nets' wires was tried twice on copies:
+
+- With every guide kept, track assignment took every net again (115,011 vertical wires) and the first pass read
+  825,179 violations over the old wires.
+- With the guides of the nets that keep their wires removed (``dbNet::clearGuides``), the router took only the
+  1,408 changed nets (17,187 guides), yet its first pass read 803,428 violations at 20% and the run ended on
+  ``checkConnectivity`` errors on unchanged nets (``_00005_``: a scan net between two unmoved, unresized flops).
+  The same treatment of the unchanged ``5_route.odb``, with one net rerouted, read one violation, so the cause lies
+  in the ECO's changes; it was not found.
+
+The top's ECO route (``flow/vdiv_array/stages/eco_route.tcl``) therefore removes every signal wire and routes the
+whole top again on the incremental guides.
+
+Slew at the tiles' pins
+-----------------------
+
+The flat view read tile 2's ``in_valid`` 81 ps worse for setup than the tile model (SS). Its report showed why:
+the net arrives at the tile's pin with 736.8 ps of slew after 241.5 ps of wire, and the tile's input buffer takes
+128.6 ps at that slew, while the model's checks are scalars. The tile's timing views give their pins no
+``max_transition``, so neither the flow's repair nor sign-off held those pins to the kit's 320 ps. With
+``set_max_transition 320 [current_design]`` in both top SDCs (``8e22b9b``), sign-off's electrical check on the
+second routed top (single check run, ``build/signoff/x-elec``) reads:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 253 s
+   fail slew/func/SS: 589 pins over; worst g_tile[7].u_tile/in_valid 1.288 ns (at most 0.32), g_tile[6].u_tile/in_valid 1.263 ns
+   fail slew/func/TT: 201 pins over; worst g_tile[7].u_tile/in_valid 1.301 ns (at most 0.32)
+   fail slew/func/FF: 169 pins over; worst g_tile[7].u_tile/in_valid 1.331 ns (at most 0.32)
+
+against 305 pins and 0.540 ns before. The worst nets run from one driver in the spine along a column of tiles to
+the same input of four of them (``in_fmt``, ``in_rst``, ``in_op``, ``in_valid`` and the like). In the ECO,
+``repair_design`` then found 426 slew violations and left 15 (up to 551.5 ps at ``g_tile[3].u_tile/in_fmt[0]``);
+a second ``repair_design`` found 63 with its margin and inserted nothing, and ``-max_wire_length 60`` inserted
+7,460 buffers. From ``cacc483`` the ECO puts a ``BUFx12f`` halfway between the driver and the farthest violating
+load of each such net: 13 repeaters, after which the timer's report at global route lists no slew violation.
+
+ECO reroutes
+------------
+
+Each ECO below started from the same ``5_route.odb`` and ran at 8 threads except the third, whose ECO stage ran
+at 4 in a folder of its own and was copied in (its route ran at 8). Before routing, every one read setup +10.3 ps
+at SS and hold +0.2 ps at FF (from -34.1 ps and -65.2 ps on the extracted wires). Violations after each pass of
+the full reroute:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Router violations, pass 0, 1, 2, ...
+   * - First route of the top (``5_route``, no ECO)
+     - 8,529, 2,248, 1,897, 217, 84, ... 12 at pass 17, 2 at the end (pass 64)
+   * - ECO of ``b94710e`` (resized cells locked in place, 91 overlaps)
+     - 9,458, 3,047, 2,668, 1,201, 1,070, 979, 971, 918; stopped
+   * - ECO of ``cacc483`` (overlaps fixed, slew limit on the tiles' pins, 13 repeaters)
+     - 10,302, 3,581, 3,686, 1,925, 1,687, 1,603, 1,554, 1,469, 1,396; stopped
+   * - Same, with a free site beside each new or resized cell
+     - 10,015, 3,449, 3,430, 1,621, 1,287, 1,244, 1,152, 1,156, 1,150, 1,122; stopped
+
+The markers at pass 5 lie at one place: 1,527 of 1,603 in the second run and 1,170 of 1,244 in the third within
+20 um of the corner where the south band meets the spine's west edge, below tile 0 (x 80 to 100 um, y 10 to 30
+um); the first route had 23 of its 81 pass-5 markers there. The types in the second run: end-of-line keep-out 649,
+short 470, metal spacing 181, end-of-line spacing 129, cut spacing 119, cut short 30.
+
+.. image:: array-16-eco-markers.png
+   :width: 300
+   :alt: the router's markers after pass 5 of the third ECO reroute, clustered at the spine foot's west corner
+
+The picture (markers of the third run after pass 5 in red, 2 um squares; tiles grey) is generated by
+``python3 flow/scripts/marker_map.py build/vdiv_array/6_final.def build/vdiv_tile/views/vdiv_tile.lef
+build/vdiv_array/reports/5_1_eco_drc.rpt-5.rpt runs/array-16-eco-markers.png``.
+
+The corner holds 2,263 cells in 25 x 30 um before the ECO (797 ``HB4xp67`` operand delay cells, 694 scan flops),
+up to 615 cells in a 10 x 10 um bin. The second run's ECO added 72 cells there (36 long-wire buffers from
+``repair_design``, 31 hold buffers; in the copy below, the hold buffers there sat on scan paths from the operand
+registers), resized 79 and moved 65. Putting the tile nets' repeaters in before
+``repair_design`` (tried on a copy, not kept) left the count at 72: ``repair_design`` then buffered the wire from
+each driver to its repeater at the same corner.
+
+So the ECO's additions at that corner stall the router, where the first route had only just fitted. The next
+step is room at the corner before routing: fewer cells at the spine foot's west end (the operand delay cells
+spread over the band, or a lower density there), then the flow and the ECO again from placement.
+
+The finished top therefore stays the second routed top of ``runs/array-15-signoff-fixes.rst``, without its ECO.
+
+Flat timing
+-----------
+
+Each path search in the flat view costs about one timing of the whole flat netlist, 2 s at 330,703 cells, so one
+search per tile pin took about 2.2 hours a corner. From ``b17ea01`` the script searches pins together: pins whose
+fanout endpoints are disjoint share a search that returns the worst path to each endpoint, and each path is
+credited to the one pin of its group that reaches its endpoint. On tile 2 at SS the model view's 231 slacks equal
+those of one search per pin, and the flat view's agree with the per-pin searches read for the same pins. On the
+second routed top (``make flat-timing``'s command, each corner in a session of its own, run by hand), the 3,696
+tile pins took 16 groups and 64 single searches, 181 to 235 s a corner after loading:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Corner
+     - Check
+     - Median flat - model
+     - Worst difference
+     - Pins over 10 ps
+     - Worst slack, model / flat
+   * - SS
+     - setup
+     - -19.6 ps
+     - -150.8 ps
+     - 3,063 of 3,628
+     - -29.2 / -29.2 ps
+   * - SS
+     - hold
+     - -11.1 ps
+     - +56.0 ps
+     - 2,688
+     - -4.2 / -4.2 ps
+   * - TT
+     - setup
+     - -14.1 ps
+     - -136.5 ps
+     - 2,606
+     - 
+   * - TT
+     - hold
+     - -6.8 ps
+     - +34.8 ps
+     - 726
+     - 
+   * - FF
+     - setup
+     - -10.7 ps
+     - -119.8 ps
+     - 2,180
+     - 170.3 / 154.6 ps
+   * - FF
+     - hold
+     - -5.0 ps
+     - -22.6 ps
+     - 404
+     - -41.3 / -27.8 ps
+
+The differences follow the pins' kind (SS):
+
+.. code-block:: text
+
+   setup: in_valid -106.5, in_fmt -102.6, in_op -95.9, in_rst -89.8, in_dnan -89.5, in_rm -89.3 (broadcast inputs)
+          in_a -21.9, in_b -22.5, in_mask -23.2; scan_in/out, mode, kill (abutted) -17.7 to -18.9;
+          out_data, out_flags, out_retired, out_valid -10.0 to -10.9          (medians, flat - model, ps)
+   hold:  mode, kill, scan (abutted) -34.2 to -35.4; outputs -9.3 to -11.9; in_a, in_b -10.5 to -10.9;
+          in_fmt, in_op, in_rm, in_dnan +24.1 to +32.3
+
+One cause is read from the paths: the broadcast inputs arrive with far more slew (above) than the models'
+scalar checks assume. For the rest, the pattern fits the 5% early and late derate that the flat view puts on each
+tile's own clock tree, about 200 ps long, which the views' scalar checks do not carry: about 10 ps worse on each
+side for pins into or out of one tile, and more for pins between two tiles of a column. That is a reading of the
+figures, not a traced path. At the worst paths the views are close at SS (-29.2 ps setup, -4.2 ps hold in both),
+and at FF the model reads hold 13.5 ps worse and setup 15.7 ps better than flat. The 10 ps bar is missed on most
+pins at every corner; the views need slew-dependent checks and the tile tree's derate before it can be met.
