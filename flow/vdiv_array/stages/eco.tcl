@@ -234,8 +234,56 @@ foreach inst [$block getInsts] {
     }
 }
 set_placement_padding -instances [get_cells $free_cells] -left 1 -right 1
+# Nothing new goes into the corner where the south band meets the spine's west edge, below tile 0: the first
+# route only just fitted it (23 of its 81 markers after pass 5), and with the ECO's cells there every reroute
+# stalled at it (1,122 violations after pass 9, nearly all within 20 um of the corner). A placement blockage over
+# it was not heeded by the legalizer (75 new cells still went in), so every free site of the corner holds a fixed
+# one-site filler during legalization; the cells already there stay.
+proc fill_free_sites {block box master} {
+    lassign $box x0 y0 x1 y1
+    set occupied {}
+    # Only fixed cells hold their sites: the cells to legalize may lie over a filler and move out
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} continue
+        set bbox [$inst getBBox]
+        if {[$bbox xMax] <= $x0 || [$bbox xMin] >= $x1 || [$bbox yMax] <= $y0 || [$bbox yMin] >= $y1} continue
+        dict lappend occupied [$bbox yMin] [list [$bbox xMin] [$bbox xMax]]
+    }
+    set fillers {}
+    foreach row [$block getRows] {
+        set bbox [$row getBBox]
+        set y [$bbox yMin]
+        if {$y < $y0 || [$bbox yMax] > $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} continue
+        set site_width [[$row getSite] getWidth]
+        set taken [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+        set start [expr {[$bbox xMin] + (max($x0 - [$bbox xMin], 0) + $site_width - 1) / $site_width * $site_width}]
+        for {set x $start} {$x + $site_width <= min($x1, [$bbox xMax])} {incr x $site_width} {
+            set free 1
+            foreach span $taken {
+                if {$x < [lindex $span 1] && $x + $site_width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            set inst [odb::dbInst_create $block $master eco_corner_fill_[llength $fillers]]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend fillers $inst
+        }
+    }
+    return $fillers
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set corner_fillers [fill_free_sites $block [list [expr {round(80 * $dbu)}] 0 [expr {round(100 * $dbu)}] \
+    [expr {round(30 * $dbu)}]] [[ord::get_db] findMaster [kit_cell FILLERxp5 LVT]]]
+puts "eco: [llength $corner_fillers] free sites of the corner held during legalization"
 before_legalize
 detailed_placement
+foreach inst $corner_fillers {
+    odb::dbInst_destroy $inst
+}
 # Stop on any overlap or off-site cell before the router sees it
 check_placement -verbose
 set_placement_padding -instances [get_cells $free_cells] -left 0 -right 0
