@@ -243,6 +243,15 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - -
      - 1,122 (router, pass 9)
      - -
+   * - ``array-16-eco-reroute``, same with the corner held free during legalization (6a0046e)
+     - top
+     - ECO reroute, pass 6 at landing
+     - +10.3 (before routing)
+     - 0
+     - +0.2
+     - -
+     - 1,048 (router, pass 6)
+     - -
    * - ``array-16-eco-reroute``, sign-off's electrical check with the new SDC (second routed top)
      - top
      - sign-off, one check
