@@ -40,6 +40,9 @@ foreach inst [$block getInsts] {
     }
 }
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+# The same capacity as the flow's global route; without it, the incremental route drew the changed nets' guides
+# on the layers' full capacity, and the first four reroutes, run so, stalled at the spine foot's west corner
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -start_incremental
 
 # Balance the clock gates' register groups on the extracted wires
