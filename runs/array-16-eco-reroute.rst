@@ -76,7 +76,7 @@ the full reroute:
    * - Same, with the corner's free sites held by fixed fillers during legalization (``6a0046e``)
      - 10,088, 3,294, 3,316, 1,428, 1,191, 1,155, 1,048, 1,032; stopped
    * - Same, with the flow's layer adjustment in the ECO's incremental global route (``288c2a0``)
-     - running when this record was written
+     - 10,088, 3,294; stopped, equal to the fourth run
 
 The markers at pass 5 lie at one place: 1,527 of 1,603 in the second run and 1,170 of 1,244 in the third within
 20 um of the corner where the south band meets the spine's west edge, below tile 0 (x 80 to 100 um, y 10 to 30
@@ -110,8 +110,10 @@ guides' overflow at the corner nor a reroute on a fresh global route has been tr
 
 Reading the ECO's global route then showed a difference from the flow's: the flow's global route reserves 25% of
 M2 to M7 (``set_global_routing_layer_adjustment``, ``routing_adjustment`` 0.25), and the ECO's incremental route
-set no adjustment, so it drew the changed nets' guides on the layers' full capacity. From ``288c2a0`` it uses the
-flow's; the fifth reroute, the first with it, was running when this record was written.
+set no adjustment. From ``288c2a0`` it uses the flow's, but the fifth reroute read exactly the fourth's counts in
+its first two passes (10,088 and 3,294), so the incremental route's guides did not change, and it was stopped. A
+full global route of the ECO's database before the reroute is the next thing to try, then room at the corner in
+placement.
 
 Spreading the operand pins over 56 um of the spine's centre in place of 48 (every third M5 track, within the
 plan's 60 um) was tried at placement on a copy of the flow: the corner's cell count at placement stayed at 1,888

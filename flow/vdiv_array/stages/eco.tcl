@@ -40,8 +40,8 @@ foreach inst [$block getInsts] {
     }
 }
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
-# The same capacity as the flow's global route; without it, the incremental route drew the changed nets' guides
-# on the layers' full capacity, and the first four reroutes, run so, stalled at the spine foot's west corner
+# The same capacity as the flow's global route. It changed nothing measurable: the reroute after it read 10,088
+# and 3,294 violations in its first two passes, as the one before it without.
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -start_incremental
 
