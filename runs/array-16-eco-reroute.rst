@@ -77,6 +77,8 @@ the full reroute:
      - 10,088, 3,294, 3,316, 1,428, 1,191, 1,155, 1,048, 1,032; stopped
    * - Same, with the flow's layer adjustment in the ECO's incremental global route (``288c2a0``)
      - 10,088, 3,294; stopped, equal to the fourth run
+   * - Fifth run's ECO database, every wire removed, then a full global route (overflow 9) before the reroute
+     - 8,915, 2,303, 2,356, 281, 85, 56, 52, 52, ... (running when this record was written)
 
 The markers at pass 5 lie at one place: 1,527 of 1,603 in the second run and 1,170 of 1,244 in the third within
 20 um of the corner where the south band meets the spine's west edge, below tile 0 (x 80 to 100 um, y 10 to 30
@@ -111,15 +113,24 @@ guides' overflow at the corner nor a reroute on a fresh global route has been tr
 Reading the ECO's global route then showed a difference from the flow's: the flow's global route reserves 25% of
 M2 to M7 (``set_global_routing_layer_adjustment``, ``routing_adjustment`` 0.25), and the ECO's incremental route
 set no adjustment. From ``288c2a0`` it uses the flow's, but the fifth reroute read exactly the fourth's counts in
-its first two passes (10,088 and 3,294), so the incremental route's guides did not change, and it was stopped. A
-full global route of the ECO's database before the reroute is the next thing to try, then room at the corner in
-placement.
+its first two passes (10,088 and 3,294), so the incremental route's guides did not change, and it was stopped.
+
+The cause was the guides. Global routing skips a net that has wires: on the ECO's database with its wires kept,
+``global_route`` routed 87,522 um, only the changed nets. So the incremental guides drew the changed nets around
+the old wires, and the reroute, which removes every wire, then followed guides of two routes that do not fit
+together at the corner. With every wire removed first, a full global route of the same database (the fifth run's
+``5_1_eco_place.odb``, run by hand at 8 threads) gave overflow 9 (2 horizontal, 4 vertical at most; the flow's
+own global route 19) and 1,038,119 um, and the reroute on it follows the first route's course: 281 violations
+after pass 3 and 52 after pass 7, against 217 and 62. From the commit of this row the top's ECO route
+(``flow/vdiv_array/stages/eco_route.tcl``) removes every wire and routes the top globally before routing in
+detail.
 
 Spreading the operand pins over 56 um of the spine's centre in place of 48 (every third M5 track, within the
 plan's 60 um) was tried at placement on a copy of the flow: the corner's cell count at placement stayed at 1,888
 against 1,876, so it was not taken further.
 
-The finished top therefore stays the second routed top of ``runs/array-15-signoff-fixes.rst``, without its ECO.
+The finished top stays the second routed top of ``runs/array-15-signoff-fixes.rst``, without its ECO, until a
+reroute on a full global route ends and is finished.
 
 Flat timing
 -----------
