@@ -116,8 +116,8 @@ set no adjustment. From ``288c2a0`` it uses the flow's, but the fifth reroute re
 its first two passes (10,088 and 3,294), so the incremental route's guides did not change, and it was stopped.
 
 The cause was the guides. Global routing skips a net that has wires: on the ECO's database with its wires kept,
-``global_route`` routed 87,522 um, only the changed nets. So the incremental guides drew the changed nets around
-the old wires, and the reroute, which removes every wire, then followed guides of two routes that do not fit
+``global_route`` routed 87,522 um, only the changed nets. So, as read from that (the incremental route itself
+reports no figures), the incremental guides drew the changed nets around the old wires, and the reroute, which removes every wire, then followed guides of two routes that do not fit
 together at the corner. With every wire removed first, a full global route of the same database (the fifth run's
 ``5_1_eco_place.odb``, run by hand at 8 threads) gave overflow 9 (2 horizontal, 4 vertical at most; the flow's
 own global route 19) and 1,038,119 um, and the reroute on it follows the first route's course: 281 violations
