@@ -78,7 +78,7 @@ the full reroute:
    * - Same, with the flow's layer adjustment in the ECO's incremental global route (``288c2a0``)
      - 10,088, 3,294; stopped, equal to the fourth run
    * - Fifth run's ECO database, every wire removed, then a full global route (overflow 9) before the reroute
-     - 8,915, 2,303, 2,356, 281, 85, 56, 52, 52, ... (running when this record was written)
+     - 8,915, 2,303, 2,356, 281, 85, 56, 52, 52, 11, ... 3, 2; ended at pass 54 with 2 (66 minutes)
 
 The markers at pass 5 lie at one place: 1,527 of 1,603 in the second run and 1,170 of 1,244 in the third within
 20 um of the corner where the south band meets the spine's west edge, below tile 0 (x 80 to 100 um, y 10 to 30
@@ -129,8 +129,27 @@ Spreading the operand pins over 56 um of the spine's centre in place of 48 (ever
 plan's 60 um) was tried at placement on a copy of the flow: the corner's cell count at placement stayed at 1,888
 against 1,876, so it was not taken further.
 
-The finished top stays the second routed top of ``runs/array-15-signoff-fixes.rst``, without its ECO, until a
-reroute on a full global route ends and is finished.
+That reroute ended with 2 markers, both M6 shorts of ``tile_in_b[104]`` against ``g_tile[1]``'s obstruction at
+its east edge (89.525 to 89.640 um), the kind that the first route left at tile 2. It was finished by the
+committed ``finish.tcl`` (``vdiv_array_FINISH_IN=5_1_eco``; the routed database came from the by-hand script,
+whose commands the committed ``eco_route.tcl`` now runs) and timed by sign-off (``--only slack,electrical``,
+``build/signoff/x-eco5``):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 358 s
+   fail slew/func/SS: 159 pins over; worst _08683_/A 0.4986 ns (at most 0.32), u_issue.g_operand[2].b_held[55]_reg/SI 0.4511 ns
+   OPEN  slack        29 of 36 items passed, 359 s
+   fail setup/func/SS: -0.088225 ns, u_issue.holdoff[1]_reg/QN to u_result.g_slot[2].u_gate.u_icg/ENA; 88 of 9496 endpoints miss
+   fail hold/func/FF: -0.025669 ns, u_issue.g_operand[0].b_held[45]_reg/QN to u_issue.rm_held[2]_reg/SI; 17 endpoints miss
+
+The ECO took slew from 589 pins to 159 and hold at FF from -41.3 to -25.7 ps, but setup at SS from -29.2 to
+-88.2 ps: the full reroute draws every net anew, and the long nets from the issue unit in the south band to the
+result slots' clock gates at the spine head (about 370 um) came out slower than on the wires that the ECO
+repaired against. The ECO's figures before routing (+10.3 ps) therefore do not survive a full reroute; a second
+round on the new wires, or an ECO route that keeps the unchanged nets' wires, is the next step. The database in
+``build/vdiv_array`` is this finish; the sign-off figures of the README's table stay those of the second routed
+top without its ECO, the only top with a full sign-off run.
 
 Flat timing
 -----------
