@@ -2,9 +2,9 @@
 
 ARRAY_BACKEND_COMMON = $(vdiv_array_COMMON) $(vdiv_array_SDC) $(ARRAY_STAGES)/backend.tcl flow/lib/corners.tcl \
     $(ARRAY_OUT)/tile_views.sha
-# The top finishes from its detailed route: no reroute after the timing ECO has converged yet (918 to 1,122
-# violations where the first route ended at 2; runs/array-16-eco-reroute.rst). make eco-array still runs the ECO,
-# and vdiv_array_FINISH_IN=5_1_eco finishes from it.
+# The top finishes from its detailed route: after the timing ECO the full reroute ends with 2 markers, but reads
+# setup -88.2 ps at SS against -29.2 ps without it (runs/array-16-eco-reroute.rst). make eco-array still runs the
+# ECO, and vdiv_array_FINISH_IN=5_1_eco finishes from it.
 vdiv_array_FINISH_IN ?= 5_route
 TILE_GDS ?= $(BUILD)/vdiv_tile/6_final.gds
 
