@@ -35,6 +35,13 @@ if {$mode eq "func"} {
     # A reset pin reaches the port gates of iss_ready, res_valid and reg_ack only through the test-mode bypass of
     # its synchronizer, which shift mode times at 10 ns
     set_false_path -setup -from [get_ports {rst_n reg_rst_n}] -to [get_ports {iss_ready res_valid reg_ack}]
+
+    # The other paths from a reset pin through a test-mode bypass end at the logic's registers. Functional mode has
+    # no such path (test mode holds each bypass on its synchronizer), and shift mode times them within its 10 ns
+    # cycle, after a quarter cycle outside. Here they get the same 7.5 ns, so that repair spends nothing on them:
+    # at the core clock's period they led the second top's global route at -63.3 ps (reg_rst_n into the counters).
+    # The bound to the synchronizers' first stages below is more specific and stays at one core cycle.
+    set_max_delay 7500 -from [get_ports {rst_n reg_rst_n}]
 }
 
 # Derates

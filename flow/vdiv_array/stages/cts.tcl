@@ -115,6 +115,12 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# Balance the clock gates' register groups (backend.tcl) before the trees are balanced against each other
+# The ECO did this on the extracted wires, and the global route's session cannot insert cells (backend.tcl), so the
+# trim runs here on the placement estimate.
+trim_clock_groups cts
+estimate_parasitics -placement
+
 # Insert buffers at a clock port ahead of the tree that the gap procedure names, one at a time, until its gap is
 # within half a buffer's delay at SS. The procedure returns the gap and the variable that holds the tree's input pin.
 proc balance_at_port {gap_procedure location} {
@@ -174,6 +180,15 @@ detailed_placement
 estimate_parasitics -placement
 puts [join [concat [clock_balance_lines] [corner_slacks $corners]] "\n"]
 
+# Repair slew and capacitance in LVT with the tree in place, then put repeaters on the nets that repair leaves over
+# the limit (backend.tcl)
+set_dont_use {*_ASAP7_75t_SL}
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use {*_ASAP7_75t_SL}
+add_slew_repeaters cts $out/reports/4_cts_slew
+set_place_dont_use
+estimate_parasitics -placement
+
 # Repair setup at SS to 40 ps for the routed wires, then hold to 10 ps
 # Flat timing reads hold across a tile's pins a few ps worse than the tile's model does. The operand inputs have
 # their delay cells from the floorplan, so hold repair uses plain buffers: an HB4xp67 that it put on the port net of
@@ -183,6 +198,7 @@ set hold_margin_ps 10
 repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $timing_repair_passes -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $cts_setup_margin_ps -max_buffer_percent 50 \
     -max_passes $timing_repair_passes -verbose
+mend_hold_endpoints cts
 
 # Legalize
 before_legalize

@@ -45,147 +45,15 @@ set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -start_incremental
 
-# Balance the clock gates' register groups on the extracted wires
-# The tree builder balances the branches behind the top's clock gates only coarsely: on the first routed top the
-# result slots' registers came 30 ps before the mean of the top's registers at SS and the issue unit's 30 to 60 ps
-# after it, which broke the clock skew target (112.4 ps) and port skew (59.2 ps against 55.6 ps); on the second, the
-# register file's ungated report counters came first (365 ps against 494 ps at SS). Registers go in groups by their
-# clock gate, or by their leaf clock buffer when ungated. A group that is early by at least one clock buffer gets
-# that many buffers ahead of its gate's or leaf buffer's clock input. Late groups are left as they are.
-proc clock_gate_of {pin} {
-    set net [get_nets -of_objects $pin]
-    for {set depth 0} {$depth < 40} {incr depth} {
-        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {![llength $drivers]} {
-            return ""
-        }
-        set inst [get_cells -of_objects [lindex $drivers 0]]
-        if {[string match ICG* [get_property $inst ref_name]]} {
-            return [get_full_name $inst]
-        }
-        set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
-    }
-    return ""
-}
-proc clock_gate_groups {} {
-    global tile_master clock_port
-    set groups {}
-    set arrivals {}
-    foreach pin [sta::all_registers -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $tile_master} continue
-        if {[get_property [lindex [get_property $pin clocks] 0] full_name] ne $clock_port} continue
-        set arrival [get_property $pin arrival_max_rise]
-        lappend arrivals $arrival
-        set gate [clock_gate_of $pin]
-        if {$gate eq ""} {
-            # An ungated register goes with the others of its leaf buffer
-            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-            if {[llength $driver] && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
-                set gate [get_full_name [get_cells -of_objects $driver]]
-            }
-        }
-        if {$gate ne ""} {
-            dict lappend groups $gate $arrival
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    return [list $mean $groups]
-}
-set clock_stage_ps 17.0
-lassign [clock_gate_groups] clock_mean clock_groups
-set trimmed 0
-dict for {gate arrivals} $clock_groups {
-    set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set count [expr {min(4, int(round(($clock_mean - $group_mean) / $clock_stage_ps)))}]
-    if {$count < 1} continue
-    set inst [sta::sta_to_db_inst [get_cells $gate]]
-    lassign [$inst getLocation] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set input [expr {[string match ICG* [get_property [get_cells $gate] ref_name]] ? "CLK" : "A"}]
-    for {set index 0} {$index < $count} {incr index} {
-        set pin [get_pins $gate/$input]
-        insert_buffer -buffer_cell [kit_cell BUFx12f LVT] -net [get_full_name [get_nets -of_objects $pin]] \
-            -load_pins $pin -location $location -buffer_name clock_trim -net_name clock_trim_net
-    }
-    puts [format "eco: %s registers at %.1f ps, %.1f ps before the mean, %d clock buffers ahead of its clock input" \
-        $gate $group_mean [expr {$clock_mean - $group_mean}] $count]
-    incr trimmed $count
-}
-puts [format "eco: mean of the top's registers %.1f ps at SS, %d clock buffers added" $clock_mean $trimmed]
+# Balance the clock gates' register groups on the extracted wires (backend.tcl)
+trim_clock_groups eco
 
 set_dont_use {*_ASAP7_75t_SL}
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {*_ASAP7_75t_SL}
 
-# Repeaters on the nets that repair leaves over the slew limit
-# On the second routed top, repair_design left 15 pins over 320 ps, up to 551.5 ps at g_tile[3].u_tile/in_fmt[0]:
-# such a net runs from one driver along a column of tiles to the same input of four of them, and a second
-# repair_design found the violations but inserted nothing; with -max_wire_length 60 it inserted 7,460 buffers.
-# Each such net gets a buffer halfway between its driver and its farthest violating load, which takes over every
-# violating load of the net. The violators are read from the timer's report; a line that does not parse stops the
-# stage.
-proc slew_violators {path} {
-    report_check_types -max_slew -violators -digits 1 > $path
-    set handle [open $path]
-    set lines [split [read $handle] \n]
-    close $handle
-    set pins {}
-    foreach line $lines {
-        if {![string match *VIOLATED* $line]} continue
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
-            error "eco: unparsed slew report line: $line"
-        }
-        lappend pins $name
-    }
-    return $pins
-}
-proc pin_xy {pin} {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL"} {
-        return {}
-    }
-    lassign [$db_pin getAvgXY] found x y
-    if {!$found} {
-        lassign [[$db_pin getInst] getLocation] x y
-    }
-    return [list $x $y]
-}
-set repeaters 0
-for {set round 0} {$round < 4} {incr round} {
-    set by_net {}
-    foreach name [slew_violators $out/reports/5_1_eco_slew_$round.txt] {
-        set pin [get_pins $name]
-        if {[get_property $pin direction] ne "input"} continue
-        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    if {![dict size $by_net]} break
-    dict for {net loads} $by_net {
-        set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-        set from [expr {[llength $driver] == 1 ? [pin_xy $driver] : {}}]
-        if {![llength $from]} {
-            puts "eco: net $net has no single cell driver, left as it is"
-            continue
-        }
-        lassign $from x0 y0
-        set far 0
-        set to $from
-        foreach load $loads {
-            lassign [pin_xy $load] x y
-            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-            if {$distance > $far} {
-                set far $distance
-                set to [list $x $y]
-            }
-        }
-        lassign $to x1 y1
-        set location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
-        insert_buffer -buffer_cell [kit_cell BUFx12f LVT] -net $net -load_pins $loads -location $location \
-            -buffer_name slew_repeater -net_name slew_repeater_net
-        incr repeaters
-    }
-    puts "eco: slew round $round, [dict size $by_net] nets given a repeater"
-}
-puts "eco: $repeaters slew repeaters"
+# Repeaters on the nets that repair leaves over the slew limit (backend.tcl)
+add_slew_repeaters eco $out/reports/5_1_eco_slew
 set_place_dont_use
 set eco_setup_margin_ps 5
 set hold_margin_ps 10
@@ -193,27 +61,8 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repa
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 50 \
     -max_passes $timing_repair_passes -verbose
 
-# Mend the hold misses that repair leaves (RSZ-0064) with a delay cell ahead of the endpoint, while its setup slack
-# allows. On the second routed top, repair stopped at -18.7 ps at FF on one counter's scan input.
-set delay_cell [kit_cell HB1xp67 LVT]
-for {set round 0} {$round < 4} {incr round} {
-    # Take the endpoints' names first: a path object read after insert_buffer crashed OpenSTA (getProperty)
-    set mended 0
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-        lappend endpoints [get_full_name [get_property $path endpoint]]
-    }
-    foreach name $endpoints {
-        set pin [get_pins $name]
-        if {[get_property $pin slack_max] < 60} continue
-        set net [get_nets -of_objects $pin]
-        insert_buffer -buffer_cell $delay_cell -net [get_full_name $net] -load_pins $pin -buffer_name hold_delay \
-            -net_name hold_delay_net
-        incr mended
-    }
-    puts "eco: round $round, $mended hold endpoints given a delay cell"
-    if {!$mended} break
-}
+# Mend the hold misses that repair leaves with delay cells (backend.tcl)
+mend_hold_endpoints eco
 set_place_dont_use
 # Cells that repair resized stay free with the new ones: locked in place, a wider master overlapped its neighbour
 # (91 pairs on the second routed top), and the router could not clear the overlaps (918 violations after eight
