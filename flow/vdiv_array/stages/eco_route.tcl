@@ -33,10 +33,8 @@ tee -file $out/reports/5_1_eco_congestion.txt [list global_route -congestion_ite
     -congestion_report_file $out/reports/5_1_eco_overflow.rpt -verbose]
 
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
-set tile_cut_blocks [block_tile_cuts]
 detailed_route -output_drc $out/reports/5_1_eco_drc.rpt -output_maze $out/logs/5_1_eco_maze.log \
     -drc_report_iter_step 5 -verbose 1
-unblock_tile_cuts $tile_cut_blocks
 global_connect
 
 # Count antenna violations and router markers

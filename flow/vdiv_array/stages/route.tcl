@@ -7,10 +7,8 @@ load_top_corners 5_1_grt
 # Route in detail on the global route's guides, with no signal wire above M7
 # The router follows the global route's guides, which keep the clocks on the upper layers
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
-set tile_cut_blocks [block_tile_cuts]
 detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log -drc_report_iter_step 5 \
     -verbose 1
-unblock_tile_cuts $tile_cut_blocks
 
 # Count antenna violations and router markers on the routed wires
 set antennas [check_antennas -report_file $out/reports/5_route_antennas.txt]

@@ -1,0 +1,109 @@
+Third top: repairs at the clock tree, reset bypass bound, V6 over the tiles, flat timing by pin class
+=====================================================================================================
+
+This record covers the third build of the top from its floorplan, with the SDC of ``8e22b9b`` (the kit's slew limit
+on the tiles' pins) and the flow of ``63241e9``, and a reading of the flat timing differences by pin class. Every
+stage ran at 8 threads.
+
+Flow changes
+------------
+
+Reset bypass paths
+~~~~~~~~~~~~~~~~~~
+
+The second top's global route was led by paths from ``reg_rst_n`` through a synchronizer's test-mode bypass into
+the counters (-63.3 ps). Functional mode has no such path (test mode holds every bypass on its synchronizer), and
+shift mode times them within its 10 ns cycle. The flow's own mode now bounds every path from ``rst_n`` and
+``reg_rst_n`` at shift mode's 7.5 ns; the one-cycle bound to the synchronizers' first stages is more specific and
+stays. Sign-off's two modes are unchanged.
+
+Repairs at the clock tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's clock-gate trim, halfway slew repeaters and hold delay cells are now shared procedures
+(``flow/vdiv_array/stages/backend.tcl``). They were meant for the global route stage, on its routed estimate, but
+``insert_buffer`` cannot run in that session:
+
+- on the routed estimate, every new cell goes through the legalizer, which stopped the stage with SIGFPE in
+  ``Opendp::pointOffMacro`` (``Resizer::insertBufferPostProcess``), also after a ``detailed_placement`` in the same
+  session;
+- on the placement estimate, with the inserts outside or inside an incremental route, the router stopped with
+  SIGSEGV in ``GlobalRouter::addDirtyNet`` when legalization moved the new cells.
+
+So the clock tree stage runs them, on the placement estimate with the tree's M5 wire setting: the trim before the
+trees are balanced against each other, then ``repair_design`` and the repeaters, setup and hold repair, and delay
+cells for the hold misses left.
+
+.. code-block:: text
+
+   cts: mean of the top's registers 442.8 ps at SS, 32 clock buffers added
+   cts: 0 slew repeaters
+   cts: round 0, 19 hold endpoints given a delay cell   (then 11, 2, 1)
+
+V6 over the tiles while routing (tried, taken out)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both markers that the second top's detailed route left were one net's M6 stubs under an M7 wire 88 nm inside a
+tile's east edge (from the routed DEF):
+
+.. code-block:: text
+
+   - tile_in_b\[166\] ( g_tile\[2\].u_tile in_b[38] ) ...
+     NEW M7 ( 89552 137424 ) ( * 140176 )
+     NEW M6 ( 89552 137424 ) ( 89772 * )        tile 2 spans x 4.320 to 89.640 um
+     NEW M6 ( 89552 140176 ) ( 89744 * )
+
+The tile's abstract obstructs M1 to M6 over the whole tile and leaves M7 free, so the router may run M7 over a
+tile's edge and drop to M6 there, into the obstruction. The route stage of ``63241e9`` put a V6 obstruction over
+each tile, 50 nm wider on each side, while the router ran. The router placed its cuts there all the same: after 30
+passes it stood at 21 markers (8,609 after the first pass, 73 after the seventh), 7 of them V6 cuts in the
+obstruction at the same M7 track, x = 89.552 um, at the east edges of tiles 0 to 3, with the M6 shorts to the tiles
+and to the supply straps that go with them. The run was stopped and the obstruction taken out; the detailed route
+below ran without it.
+
+Stages
+------
+
+.. code-block:: text
+
+   stage              setup SS    hold FF     notes
+   placement          +6.4        +15.5       utilization 62.7%
+   clock tree         +28.4       -10.9       skew 67.1 ps at SS (estimate), 32 trim buffers, 33 delay cells
+   global route       -120.3      -12.6       overflow 3 / 6 / 18; the same path reads +53.4 ps on the placement
+                                              estimate (below)
+
+The global route's worst path runs from ``u_core_reset.delay2_reg`` over three long repeated wires (wire delays of
+114.9, 38.6 and 110.5 ps on its estimate) into ``u_registers.u_result_stall_cycles.count[31]_reg``. Setup repair
+ended at +10.6 ps on the router's incremental estimate; after legalization and the incremental reroute, the
+stage's report read -120.3 ps. On the same database with the placement estimate and the tree's M5 wires, the path
+reads +53.4 ps and the worst setup -35.5 ps. Which estimate the routed wires follow is read at the detailed route.
+
+Flat timing by pin class
+------------------------
+
+On the ECO's finished top (``runs/array-16-eco-reroute.rst``) at SS, ``scripts/flat_timing.tcl`` ran twice: with
+the functional SDC, and with it and ``set_timing_derate -early 1.0 -late 1.0`` after it (a run of its own, not a
+project check). Flat minus model, in ps, by tile pin (minimum, mean, maximum over the sixteen tiles):
+
+.. code-block:: text
+
+                     with derates                         without derates
+   pin          setup                hold                 setup                hold
+   in_a         -45.5  -22.6  -12.3  -20.4   -9.8  17.4   -29.3   -7.7   1.9    -5.1    6.0  35.1
+   in_op        -57.9  -40.7  -13.6  -18.4   -0.7   7.7   -40.6  -24.1   1.6    -2.7   15.5  24.3
+   kill_in      -38.3  -18.7  -12.1  -35.7  -31.6   9.6   -23.5   -4.9   1.4   -21.2  -16.8  26.6
+   out_data     -21.2  -10.3   -7.4  -13.9  -11.2  -3.7   -20.4   -9.8  -7.1   -14.6  -11.8  -3.8
+   scan_in      -60.0  -21.8  -17.6  -39.1  -29.1  32.2   -43.2   -6.3  -3.2   -25.1  -14.3  50.7
+   over 10 ps   3,087 pins            2,497               979                  1,697
+
+- The derates account for about 15 ps at every input: the model's setup and hold checks are written without them,
+  so the top's derates touch the model's delay arcs but not the tile's data path and clock tree behind an input.
+- The outputs differ by about 10 ps with and without derates, flat worse for both setup and hold. At
+  ``g_tile[5].u_tile/out_data[10]`` without derates, from the top's leaf clock buffer to the pin, the flat path
+  takes 377.7 ps rising where the model's arc and wire give 370.1 ps, and 345.7 ps falling where they give
+  361.3 ps: the model's rising arc is 7.6 ps fast and its falling arc 15.6 ps slow.
+- The broadcast inputs (``in_op``, ``in_fmt``, ``in_rm``, ``in_dnan``) keep 24 ps of setup difference without
+  derates, as the slew at those pins on that top reached 0.5 ns.
+
+The views therefore need their checks written with the derates' effect, and an output arc that keeps its rise and
+fall spread, before the 10 ps bar can be met; neither is done.
