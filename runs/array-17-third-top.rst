@@ -71,12 +71,94 @@ Stages
    clock tree         +28.4       -10.9       skew 67.1 ps at SS (estimate), 32 trim buffers, 33 delay cells
    global route       -120.3      -12.6       overflow 3 / 6 / 18; the same path reads +53.4 ps on the placement
                                               estimate (below)
+   detailed route     -           -           2 markers after 64 passes (8,593 after the first, 16 at pass 17)
+   finish             -128.7      -44.1       the finish's own report on the extracted wires, flow mode
 
-The global route's worst path runs from ``u_core_reset.delay2_reg`` over three long repeated wires (wire delays of
-114.9, 38.6 and 110.5 ps on its estimate) into ``u_registers.u_result_stall_cycles.count[31]_reg``. Setup repair
-ended at +10.6 ps on the router's incremental estimate; after legalization and the incremental reroute, the
-stage's report read -120.3 ps. On the same database with the placement estimate and the tree's M5 wires, the path
-reads +53.4 ps and the worst setup -35.5 ps. Which estimate the routed wires follow is read at the detailed route.
+The detailed route's two markers are an M6 metal spacing and an M6 end-of-line spacing between ``net4738`` and
+g_tile[0]'s obstruction, at (89.640, 29.248) um, with the net's M6 shape 13 nm outside the tile's east edge. That
+fits a V6 cut on the first M7 track outside the edge (a reading from the marker's place; the wire was not traced).
+It is the class of the second top's markers. The routed top is in ``runs/array-17-routed.png`` (tiles hatched,
+spine and bands filled).
+
+Why setup is worse than on the second top
+-----------------------------------------
+
+The global route's worst path runs from ``u_core_reset.delay2_reg`` over three long repeated wires into
+``u_registers.u_result_stall_cycles.count[31]_reg``. Setup repair ended at +10.6 ps on the router's incremental
+estimate; after legalization and the incremental reroute, the stage's report read -120.3 ps. On the same database
+with the placement estimate and the tree's M5 wires, the path read +53.4 ps and the worst setup -35.5 ps. The
+extracted wires of the finish agree with the global route's estimate:
+
+.. code-block:: text
+
+   u_core_reset.delay2_reg/CLK at 518.1 ps   (clock_regs tree, leaf clkbuf_leaf_9_clk_regs)
+     wire6344/Y 377.1 -> clkbuf_leaf_9_clk_regs/Y 515.6      138.5 ps for one leaf buffer and its wire
+   data: wire1300/Y -> wire1299/A 134.5 ps of wire at 403 ps of slew, 1,581.7 ps arrival at SS
+   u_registers.u_result_stall_cycles.count[31]_reg/CLK at 375.8 ps   (same tree, leaf clkbuf_leaf_1_clk_regs)
+   slack -128.7 ps
+
+Both flops hang on the tree of the ungated registers, whose sinks run from the south band to the reset
+synchronizers; one of its leaves takes 138.5 ps from its parent, so launch and capture on the same tree are 142 ps
+apart. The project's clock script reads the same spread on the finished top (below): the earliest and latest
+registers at SS are both on that tree. Trimming the clock gates' groups on the extracted wires (the ECO's
+procedure, in a session of its own without rerouting) made it worse (-136.5 ps), since it delays only early groups
+and the launching flop is late. The tree of the ungated registers needs to be built with its far sinks on leaves of
+their own, or the reset synchronizers' delay stages moved off it; neither was tried.
+
+Clock tree on the finished top (``make clock-tree-array``):
+
+.. code-block:: text
+
+   SS  insertion 379.3 to 501.8 ps, skew 122.5 ps (limit 100)   second top 128.9 ps
+   TT  insertion 297.6 to 410.4 ps, skew 112.8 ps               second top 102.0 ps
+   FF  insertion 250.8 to 360.2 ps, skew 109.3 ps               second top 98.5 ps
+   earliest u_registers.g_report[9].count[1]_reg, latest u_registers.u_ops_accepted.count[17]_reg (SS)
+
+Sign-off
+--------
+
+``signoff run signoff/vdiv_array.toml --only`` every check but design, bench, coverage, mutants, goals and faults,
+``-j 6`` (the RTL is unchanged since freeze, and those checks pass in CI on it), and gate simulation in a run of
+its own at ``-j 2`` (``build/signoff/vdiv_array-gatesim``), after a first run of both together was stopped by the
+machine running out of memory. Items, from the run's output:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, equiv, rtl, placement, crossings (7 of 7), grid, corners, lvs, macros,
+         constrained, exceptions, sdc, power (4 of 4)
+   OPEN  parasitics   112 of 26360 loaded nets without parasitics: the abutted chain nets (tool: row)
+   OPEN  electrical   slew/func/SS: 204 pins over; worst _07694_/A 0.4857 ns, wire4706/A 0.442 ns
+                      slew/func/TT: 35 pins over; slew/func/FF: 29 pins over (output1155/A 0.434 ns)
+   OPEN  slack        setup/func/SS: -0.12867 ns, u_core_reset.delay2_reg/QN to
+                        u_registers.u_result_stall_cycles.count[31]_reg/D; 66 of 9496 endpoints, 3.859 ns in all
+                      output_setup/func/SS: -0.025512 ns, u_result_reset.stage2_reg/QN to res_valid
+                      hold/func/FF: -0.044052 ns, u_issue.g_operand[0].b_held[62]_reg/QN to
+                        u_registers.u_issue_stall_cycles.count[31]_reg/SI; 85 of 9494 endpoints
+                      hold/func/TT: -0.026142 ns, same path; shift mode the same
+   FAIL  clocks       port_skew/func/TT/clk: 0.058712 ns (at most 0.05555), u_regport.u_req_sync.stage1_reg/CLK
+                      port_skew/func/FF/clk: 0.064709 ns; 98 of 3334 port registers over
+   OPEN  routing      rules/Lef58SpacingEndOfLine/M6 and rules/Metal_Spacing/M6: g_tile[0].u_tile and net4738
+                      at 89.647 29.264 um; 0 of 26368 signal nets open, 0 shorts
+   PASS  ir           0.57029 % VDD, 1.0333 % VSS (at most 2)
+   PASS  drc          3 of 3; the deck ran on 208 of the die's 1040 windows; 158927 markers lie in 15 rules that
+                      stock blocks break too, and are not judged
+   power 69.63 mW on the workload at TT
+   SIGNOFF FAIL vdiv_array (not signed off): 19 passed; failed: clocks; open: routing, parasitics, slack,
+   electrical; not run: design, bench, coverage, mutants, gatesim, goals, faults, record
+
+``clocks`` failed rather than stood open because its port skew miss is new on this top; ``signoff/pending`` now has
+a row for it. Gate simulation: see below.
+
+Own checks on the finished top:
+
+.. code-block:: text
+
+   make check-abutment   26248 routed signal nets, 112 joined by abutment, 0 other nets without wire: PASS
+   make vt-array         cells 23207, SLVT 77 (0.3%) against 28%: PASS
+   make clock-tree-array skew 122.5 / 112.8 / 109.3 ps at SS / TT / FF against 100 ps: FAIL (above)
+   flat timing, SS       setup: worst difference 49.0 ps, 3,095 of 3,628 pins over 10 ps; hold: 39.1 ps, 2,671
+                         over; worst slack equal in both views (setup -128.7 ps, hold +3.3 ps): FAIL
+                         (second top: 150.8 ps and 56.0 ps); TT and FF were not run on this top
 
 Flat timing by pin class
 ------------------------

@@ -261,6 +261,33 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - -
      - 589 slew pins at SS
      - -
+   * - ``array-17-third-top``, global route (63241e9)
+     - top
+     - global route
+     - -120.3
+     - -3,281.4
+     - -12.6
+     - 3 / 6 / 18
+     - -
+     - -
+   * - ``array-17-third-top``, detailed route with V6 barred over the tiles (63241e9)
+     - top
+     - detailed route, stopped at pass 30
+     - -
+     - -
+     - -
+     - -
+     - 21 (router, pass 30)
+     - -
+   * - ``array-17-third-top``, finished from the detailed route (ef2b563)
+     - top
+     - GDS, sign-off
+     - -128.7 (sign-off)
+     - -3,859
+     - -44.1
+     - 3 / 6 / 18
+     - DRC pass (208 windows); 2 routing markers
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;
