@@ -147,7 +147,11 @@ machine running out of memory. Items, from the run's output:
    electrical; not run: design, bench, coverage, mutants, gatesim, goals, faults, record
 
 ``clocks`` failed rather than stood open because its port skew miss is new on this top; ``signoff/pending`` now has
-a row for it. Gate simulation: see below.
+a row for it. The gate simulation run of its own (``build/signoff/vdiv_array-gatesim``, ``-j 2``) read:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 3086 s
 
 Own checks on the finished top:
 
