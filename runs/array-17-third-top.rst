@@ -160,6 +160,7 @@ Own checks on the finished top:
    make check-abutment   26248 routed signal nets, 112 joined by abutment, 0 other nets without wire: PASS
    make vt-array         cells 23207, SLVT 77 (0.3%) against 28%: PASS
    make clock-tree-array skew 122.5 / 112.8 / 109.3 ps at SS / TT / FF against 100 ps: FAIL (above)
+   make scan-array       16 chains of the routed netlists, 2,512 shift cycles in Verilator, 25 checks: PASS, 787 s
    make ir-array         top 1.250% (VSS 8.75 mV at TT, 134.717 mW with 16 tiles; VDD 0.933%), with the tile's
                          share 1.557% against 3%: PASS (368 s)
    flat timing, SS       setup: worst difference 49.0 ps, 3,095 of 3,628 pins over 10 ps; hold: 39.1 ps, 2,671
