@@ -165,7 +165,9 @@ Own checks on the finished top:
                          share 1.557% against 3%: PASS (368 s)
    flat timing, SS       setup: worst difference 49.0 ps, 3,095 of 3,628 pins over 10 ps; hold: 39.1 ps, 2,671
                          over; worst slack equal in both views (setup -128.7 ps, hold +3.3 ps): FAIL
-                         (second top: 150.8 ps and 56.0 ps); TT and FF were not run on this top
+                         (second top: 150.8 ps and 56.0 ps)
+   flat timing, FF       setup: 32.4 ps, 2,109 pins over 10 ps; hold: 21.2 ps, 206 over: FAIL (second top: 119.8
+                         and 22.6 ps); TT was not run on this top
 
 Flat timing by pin class
 ------------------------
