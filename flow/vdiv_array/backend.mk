@@ -2,10 +2,9 @@
 
 ARRAY_BACKEND_COMMON = $(vdiv_array_COMMON) $(vdiv_array_SDC) $(ARRAY_STAGES)/backend.tcl flow/lib/corners.tcl \
     $(ARRAY_OUT)/tile_views.sha
-# The top finishes from its detailed route: after the timing ECO the full reroute ends with 2 markers, but reads
-# setup -88.2 ps at SS against -29.2 ps without it (runs/array-16-eco-reroute.rst). make eco-array still runs the
-# ECO, and vdiv_array_FINISH_IN=5_1_eco finishes from it.
-vdiv_array_FINISH_IN ?= 5_route
+# The top finishes from its timing ECO, which swaps cells between Vt flavours on the routed wires (eco.tcl);
+# vdiv_array_FINISH_IN=5_route finishes from the detailed route without it.
+vdiv_array_FINISH_IN ?= 5_1_eco
 TILE_GDS ?= $(BUILD)/vdiv_tile/6_final.gds
 
 # Clock tree: the top's tree, the tiles' H-tree and the delay that balances them, then setup and hold repair
@@ -38,12 +37,11 @@ $(ARRAY_OUT)/5_route.odb: $(ARRAY_OUT)/5_route.odb.sha
 
 # Timing ECO on the extracted wires of the routed database
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/eco.tcl $(ARRAY_STAGES)/eco_route.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/eco.tcl
 
 $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	@echo "== timing ECO vdiv_array"
 	$(call run_array_stage,5_1_eco,$(ARRAY_STAGES)/eco.tcl)
-	STAGE_IN=5_1_eco_place $(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_eco_summary.txt
 
 # Finish: fill, final database, DEF, netlist, SPEF of each corner and timing on it

@@ -1,4 +1,15 @@
-# Top timing ECO stage
+# Top timing ECO stage, on the extracted wires of the routed database
+#
+# Setup: every LVT logic cell on a path that misses setup at SS takes its SLVT twin. In the kit the two views of a
+# cell differ only in the name and in the implant layer of their obstructions (size, pins and every routing-layer
+# shape are the same; eco_twin_master stops the stage otherwise), so the swap moves no cell and no wire, and the
+# routed database needs no new route. Registers and clock gates keep their flavour: a faster register also shortens
+# the hold paths that start at it, and swapping them gained nothing on the fourth top (-48.5 ps either way).
+# Each cell is swapped only where the hold slack at its output, over every corner, stays at least
+# eco_swap_hold_guard_ps, since the faster cell also shortens the hold paths through it.
+#
+# A repair that adds cells needs a route of the changed nets. The full reroute of the second routed top's ECO
+# ended 58.9 ps worse than the wires it replaced (runs/array-16-eco-reroute.rst), so this stage adds no cell.
 
 source $::env(BLOCK_DIR)/stages/backend.tcl
 set ::clock_tree_built 1
@@ -12,163 +23,141 @@ foreach corner $corners {
     read_spef -corner $corner $out/5_route.spef
 }
 set before [corner_slacks $corners]
+set wns_before [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+set slew_before [llength [slew_violators $out/reports/5_1_eco_slew_before.txt]]
 puts [join $before "\n"]
 
-# Pins, masters and places of every signal net, to find the nets that the repair touches
-proc net_signatures {block} {
-    set signatures {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
+set eco_swap_hold_guard_ps 15
+set eco_swap_rounds 8
+
+# The SLVT master of an LVT cell, or "" where there is none; stops on a pair whose layouts differ outside the
+# implant layers
+proc eco_twin_master {name} {
+    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+        return ""
+    }
+    set db [ord::get_db]
+    set from [$db findMaster $name]
+    set to [$db findMaster $twin]
+    if {$to eq "NULL"} {
+        return ""
+    }
+    if {[$from getWidth] != [$to getWidth] || [$from getHeight] != [$to getHeight]} {
+        error "eco: $name and $twin differ in size"
+    }
+    foreach mterm [$from getMTerms] {
+        set other [$to findMTerm [$mterm getName]]
+        if {$other eq "NULL"} {
+            error "eco: $twin has no pin [$mterm getName]"
         }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-# Repair slew and capacitance in LVT, then setup at SS to 5 ps and hold to 10 ps, moving only new cells
-set block [ord::get_db_block]
-set before_nets [net_signatures $block]
-set placed {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst [[$inst getMaster] getName]
-    }
-}
-set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
-# The same capacity as the flow's global route. It changed nothing measurable: the reroute after it read 10,088
-# and 3,294 violations in its first two passes, as the one before it without.
-set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
-global_route -start_incremental
-
-# Balance the clock gates' register groups on the extracted wires (backend.tcl)
-trim_clock_groups eco
-
-set_dont_use {*_ASAP7_75t_SL}
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use {*_ASAP7_75t_SL}
-
-# Repeaters on the nets that repair leaves over the slew limit (backend.tcl)
-add_slew_repeaters eco $out/reports/5_1_eco_slew
-set_place_dont_use
-set eco_setup_margin_ps 5
-set hold_margin_ps 10
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 50 \
-    -max_passes $timing_repair_passes -verbose
-
-# Mend the hold misses that repair leaves with delay cells (backend.tcl)
-mend_hold_endpoints eco
-set_place_dont_use
-# Cells that repair resized stay free with the new ones: locked in place, a wider master overlapped its neighbour
-# (91 pairs on the second routed top), and the router could not clear the overlaps (918 violations after eight
-# passes of the reroute).
-set locked {}
-foreach {inst master} $placed {
-    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-puts "eco: [llength $locked] of [expr {[llength $placed] / 2}] placed cells locked, the rest legalized with the new"
-# New and resized cells keep a free site on each side, so that the router reaches their pins: legalized flush
-# into the gaps of the south band next to the spine foot (up to 615 cells in 10 x 10 um), they left the reroute at
-# 1,396 violations after nine passes, nearly all within 20 um of the band's corner with the spine. With the
-# padding it was at 1,152 after seven passes (1,554 without), still stalled at that corner.
-set free_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-        lappend free_cells [$inst getName]
-    }
-}
-set_placement_padding -instances [get_cells $free_cells] -left 1 -right 1
-# Nothing new goes into the corner where the south band meets the spine's west edge, below tile 0: the first
-# route only just fitted it (23 of its 81 markers after pass 5), and with the ECO's cells there every reroute
-# stalled at it (1,122 violations after pass 9, nearly all within 20 um of the corner). A placement blockage over
-# it was not heeded by the legalizer (75 new cells still went in), so every free site of the corner holds a fixed
-# one-site filler during legalization; the cells already there stay.
-proc fill_free_sites {block box master} {
-    lassign $box x0 y0 x1 y1
-    set occupied {}
-    # Only fixed cells hold their sites: the cells to legalize may lie over a filler and move out
-    foreach inst [$block getInsts] {
-        if {![$inst isFixed]} continue
-        set bbox [$inst getBBox]
-        if {[$bbox xMax] <= $x0 || [$bbox xMin] >= $x1 || [$bbox yMax] <= $y0 || [$bbox yMin] >= $y1} continue
-        dict lappend occupied [$bbox yMin] [list [$bbox xMin] [$bbox xMax]]
-    }
-    set fillers {}
-    foreach row [$block getRows] {
-        set bbox [$row getBBox]
-        set y [$bbox yMin]
-        if {$y < $y0 || [$bbox yMax] > $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} continue
-        set site_width [[$row getSite] getWidth]
-        set taken [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
-        set start [expr {[$bbox xMin] + (max($x0 - [$bbox xMin], 0) + $site_width - 1) / $site_width * $site_width}]
-        for {set x $start} {$x + $site_width <= min($x1, [$bbox xMax])} {incr x $site_width} {
-            set free 1
-            foreach span $taken {
-                if {$x < [lindex $span 1] && $x + $site_width > [lindex $span 0]} {
-                    set free 0
-                    break
-                }
+        set shapes {}
+        foreach pin [$mterm getMPins] {
+            foreach box [$pin getGeometry] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
-            if {!$free} continue
-            set inst [odb::dbInst_create $block $master eco_corner_fill_[llength $fillers]]
-            $inst setOrient [$row getOrient]
-            $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            lappend fillers $inst
+        }
+        set other_shapes {}
+        foreach pin [$other getMPins] {
+            foreach box [$pin getGeometry] {
+                lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
+                    [$box yMax]]
+            }
+        }
+        if {[lsort $shapes] ne [lsort $other_shapes]} {
+            error "eco: pin [$mterm getName] of $name and $twin differs"
         }
     }
-    return $fillers
+    set routing {}
+    foreach master [list $from $to] {
+        set shapes {}
+        foreach box [$master getObstructions] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+            lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lappend routing [lsort $shapes]
+    }
+    if {[lindex $routing 0] ne [lindex $routing 1]} {
+        error "eco: the obstructions of $name and $twin differ on a routing or cut layer"
+    }
+    return $twin
 }
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set corner_fillers [fill_free_sites $block [list [expr {round(80 * $dbu)}] 0 [expr {round(100 * $dbu)}] \
-    [expr {round(30 * $dbu)}]] [[ord::get_db] findMaster [kit_cell FILLERxp5 LVT]]]
-puts "eco: [llength $corner_fillers] free sites of the corner held during legalization"
-before_legalize
-detailed_placement
-foreach inst $corner_fillers {
-    odb::dbInst_destroy $inst
-}
-# Stop on any overlap or off-site cell before the router sees it
-check_placement -verbose
-set_placement_padding -instances [get_cells $free_cells] -left 0 -right 0
-puts "eco: [llength $free_cells] new or resized cells legalized with a site free on each side"
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-global_route -end_incremental -allow_congestion
 
-# Remove the wires of every net whose pins, cells or places changed, so that the router draws them again
-# (global_route -end_incremental has already removed those of the nets that it routed again)
-set changed 0
-set rewired 0
-dict for {name pins} [net_signatures $block] {
-    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $pins} continue
-    incr changed
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
+# Swap the LVT logic cells of the paths that miss setup at SS; returns the number of cells swapped
+proc eco_swap_setup_paths {guard_ps rounds} {
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        # Take the pins' names first: reading a pin's hold slack searches again and frees the path objects
+        set names {}
+        foreach path [find_timing_paths -corner SS -path_delay max -slack_max 0 -group_path_count 2000 \
+                -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+                lappend names [get_full_name $pin]
+            }
+        }
+        set swaps {}
+        foreach name [lsort -unique $names] {
+            set pin [get_pins $name]
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
+            set twin [eco_twin_master $master]
+            if {$twin eq ""} continue
+            if {[get_property $pin slack_min] < $guard_ps} continue
+            dict set swaps [get_full_name $cell] $twin
+        }
+        if {![dict size $swaps]} break
+        dict for {cell twin} $swaps {
+            replace_cell [get_cells $cell] $twin
+        }
+        incr total [dict size $swaps]
+        # Time every corner after each round: read only once after all rounds, the slacks of the same swaps came
+        # out about 900 ps worse at every corner than on the saved database read again (-1,007.8 against -48.5 ps
+        # at SS)
+        puts "eco: round $round, [dict size $swaps] cells to SLVT"
+        puts [join [corner_slacks $::corners] "\n"]
+    }
+    return $total
+}
+
+set swapped [eco_swap_setup_paths $eco_swap_hold_guard_ps $eco_swap_rounds]
+puts "eco: $swapped cells to SLVT on the paths that missed setup at SS"
+
+# SLVT share after the swaps
+set block [ord::get_db_block]
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
     }
 }
-puts "eco: $changed nets new or changed, $rewired of them still had wires, removed"
+set share [expr {double($slvt) / $logic}]
+check_slvt_share 5_1_eco $share
 
-# Report the repair and save for the detailed route
-# The router runs in a session of its own (eco_route.tcl), as for the tile, where it crashed when
-# started after extraction in the same session.
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $out/reports/5_1_eco_electrical.txt
-set lines [concat [list "extracted, before repair"] $before [list "after repair, before routing"] \
-    [corner_slacks $corners]]
+# Report and save
+# Faster cells shorten every path through them, so a worst setup slack below the one before stops the stage
+set after [corner_slacks $corners]
+set wns_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+if {$wns_after < $wns_before - 1.0} {
+    error "eco: worst setup slack at SS fell from [format %.1f $wns_before] to [format %.1f $wns_after] ps"
+}
+set slew_after [llength [slew_violators $out/reports/5_1_eco_slew_after.txt]]
+report_checks -corner SS -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $out/reports/5_1_eco_setup.txt
+report_checks -corner FF -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $out/reports/5_1_eco_hold.txt
+set lines [concat [list "extracted, before the ECO"] $before [list [format "%-22s %d" slew_pins $slew_before]] \
+    [list "after the ECO"] $after [list [format "%-22s %d" slew_pins $slew_after]] \
+    [list [format "%-22s %d" slvt_swaps $swapped] [format "%-22s %.1f%%" slvt_share [expr {100 * $share}]]]]
 set handle [open $out/reports/5_1_eco_summary.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
-global_connect
-save_stage 5_1_eco_place
+save_stage 5_1_eco
