@@ -315,6 +315,15 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 3 / 4 / 13
      - DRC pass (208 windows); 3 routing markers
      - -
+   * - ``array-19-eco``, the fourth top's route with the ECO's Vt swaps (``5_1_swap``)
+     - top
+     - GDS, sign-off
+     - -42.5 (sign-off)
+     - -48.1
+     - -20.9
+     - 3 / 4 / 13
+     - DRC pass (208 windows); 3 routing markers
+     - 3,781 (cells)
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;

@@ -2,8 +2,8 @@
 
 ARRAY_BACKEND_COMMON = $(vdiv_array_COMMON) $(vdiv_array_SDC) $(ARRAY_STAGES)/backend.tcl flow/lib/corners.tcl \
     $(ARRAY_OUT)/tile_views.sha
-# The top finishes from its timing ECO, which swaps cells between Vt flavours on the routed wires (eco.tcl);
-# vdiv_array_FINISH_IN=5_route finishes from the detailed route without it.
+# The top finishes from its timing ECO (eco.tcl, eco_route.tcl); vdiv_array_FINISH_IN=5_route finishes from the
+# detailed route without it.
 vdiv_array_FINISH_IN ?= 5_1_eco
 TILE_GDS ?= $(BUILD)/vdiv_tile/6_final.gds
 
@@ -37,12 +37,25 @@ $(ARRAY_OUT)/5_route.odb: $(ARRAY_OUT)/5_route.odb.sha
 
 # Timing ECO on the extracted wires of the routed database
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/eco.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
+	    $(ARRAY_STAGES)/eco_route.tcl
 
 $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	@echo "== timing ECO vdiv_array"
+	STAGE_IN=5_route $(call run_array_stage,5_1_eco_extract,$(ARRAY_STAGES)/extract.tcl)
 	$(call run_array_stage,5_1_eco,$(ARRAY_STAGES)/eco.tcl)
+	$(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_eco_summary.txt
+
+# The ECO's Vt swaps alone, with no new cell and no route (vdiv_array_FINISH_IN=5_1_swap finishes from it)
+$(ARRAY_OUT)/5_1_swap.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl
+
+$(ARRAY_OUT)/5_1_swap.odb: $(ARRAY_OUT)/5_1_swap.odb.sha
+	@echo "== Vt swaps vdiv_array"
+	STAGE_IN=5_route $(call run_array_stage,5_1_swap_extract,$(ARRAY_STAGES)/extract.tcl)
+	ECO_SWAPS_ONLY=1 $(call run_array_stage,5_1_swap,$(ARRAY_STAGES)/eco.tcl)
+	@cat $(ARRAY_OUT)/reports/5_1_swap_summary.txt
 
 # Finish: fill, final database, DEF, netlist, SPEF of each corner and timing on it
 $(ARRAY_OUT)/6_final.odb.sha: $(ARRAY_OUT)/$(vdiv_array_FINISH_IN).odb FORCE
@@ -70,11 +83,12 @@ $(ARRAY_OUT)/6_final.gds: $(ARRAY_OUT)/6_final.def $(ARRAY_OUT)/klayout.lyt $(TI
 	@grep -E 'ERROR|WARNING' $(ARRAY_OUT)/logs/6_gds.log || true
 	@ls -l $@
 
-.PHONY: cts-array global-route-array route-array eco-array finish-array clock-tree-array signoff-array picture-array
+.PHONY: cts-array global-route-array route-array eco-array swap-array finish-array clock-tree-array signoff-array picture-array
 cts-array: $(ARRAY_OUT)/4_cts.odb
 global-route-array: $(ARRAY_OUT)/5_1_grt.odb
 route-array: $(ARRAY_OUT)/5_route.odb
 eco-array: $(ARRAY_OUT)/5_1_eco.odb
+swap-array: $(ARRAY_OUT)/5_1_swap.odb
 finish-array: $(ARRAY_OUT)/6_final.odb $(ARRAY_OUT)/6_final.gds
 
 # Root to flop insertion delay and skew at each corner, the tiles' flops counted by their Liberty's insertion delay

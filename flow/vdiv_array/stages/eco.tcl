@@ -1,24 +1,23 @@
 # Top timing ECO stage, on the extracted wires of the routed database
 #
-# Setup: every LVT logic cell on a path that misses setup at SS takes its SLVT twin. In the kit the two views of a
-# cell differ only in the name and in the implant layer of their obstructions (size, pins and every routing-layer
-# shape are the same; eco_twin_master stops the stage otherwise), so the swap moves no cell and no wire, and the
-# routed database needs no new route. Registers and clock gates keep their flavour: a faster register also shortens
-# the hold paths that start at it, and swapping them gained nothing on the fourth top (-48.5 ps either way).
-# Each cell is swapped only where the hold slack at its output, over every corner, stays at least
-# eco_swap_hold_guard_ps, since the faster cell also shortens the hold paths through it.
+# Setup first, with no new cell: every LVT logic cell on a path that misses setup at SS takes its SLVT twin. In the
+# kit the two views of a cell differ only in the name and in the implant layer of their obstructions (size, pins
+# and every routing-layer shape are the same; eco_twin_master stops the stage otherwise), so the swap moves no cell
+# and no wire. Registers and clock gates keep their flavour: a faster register also shortens the hold paths that
+# start at it, and swapping them gained nothing on the fourth top (-48.5 ps either way). Each cell is swapped only
+# where the hold slack at its output, over every corner, stays at least eco_swap_hold_guard_ps, since the faster
+# cell also shortens the hold paths through it.
 #
-# A repair that adds cells needs a route of the changed nets. The full reroute of the second routed top's ECO
-# ended 58.9 ps worse than the wires it replaced (runs/array-16-eco-reroute.rst), so this stage adds no cell.
+# Then the repairs that need new cells, on the same wires: slew and capacitance, the setup that the swaps left,
+# and hold. Only new and resized cells move, and only the nets that they change lose their wires and get guides;
+# every other net keeps its wire and loses its guides, so that the router (eco_route.tcl, a session of its own)
+# draws only the changed nets. The database is never saved after extraction in a session (extract.tcl).
 
 source $::env(BLOCK_DIR)/stages/backend.tcl
 set ::clock_tree_built 1
 load_top_corners 5_route
 
-# Extract the routed wires and time every corner on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_route.spef
+# Time every corner on the routed wires, extracted in a session of their own (extract.tcl)
 foreach corner $corners {
     read_spef -corner $corner $out/5_route.spef
 }
@@ -125,8 +124,235 @@ proc eco_swap_setup_paths {guard_ps rounds} {
 set swapped [eco_swap_setup_paths $eco_swap_hold_guard_ps $eco_swap_rounds]
 puts "eco: $swapped cells to SLVT on the paths that missed setup at SS"
 
-# SLVT share after the swaps
+set after_swaps [corner_slacks $corners]
+set wns_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+if {$wns_after < $wns_before - 1.0} {
+    error "eco: worst setup slack at SS fell from [format %.1f $wns_before] to [format %.1f $wns_after] ps"
+}
+
+# With ECO_SWAPS_ONLY=1 (make swap-array) the stage ends here as 5_1_swap.odb, which needs no route
+if {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)} {
+    set lines [concat [list "extracted, before the ECO"] $before [list [format "%-22s %d" slew_pins $slew_before]] \
+        [list "after the swaps"] $after_swaps [list [format "%-22s %d" slvt_swaps $swapped]]]
+    set handle [open $out/reports/5_1_swap_summary.txt w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    puts [join $lines "\n"]
+    save_stage 5_1_swap
+    exit
+}
+
+# Pins, masters and places of every signal net, to find the nets that the repairs touch
+proc net_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
 set block [ord::get_db_block]
+set before_nets [net_signatures $block]
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst [[$inst getMaster] getName]
+    }
+}
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+global_route -start_incremental
+
+# Slew and capacitance in LVT, then a repeater on each net that repair leaves over the limit (backend.tcl)
+set_dont_use {*_ASAP7_75t_SL}
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use {*_ASAP7_75t_SL}
+add_slew_repeaters eco $out/reports/5_1_eco_slew
+set_place_dont_use
+# Setup that the swaps left, with a margin for the new nets, which are timed on the global route's estimate; then
+# hold at every corner
+set eco_setup_margin_ps 10
+set eco_hold_margin_ps 8
+repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes -skip_gate_cloning \
+    -verbose
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 5 -max_buffer_percent 5 \
+    -max_passes $timing_repair_passes -verbose
+set_place_dont_use
+
+# Legalize the new and resized cells with a free site on each side, every other cell locked
+set locked {}
+foreach {inst master} $placed {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set free_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        lappend free_cells [$inst getName]
+    }
+}
+# (by odb name: get_cells misreads the escaped brackets of a resized register's name)
+set padded {}
+foreach name $free_cells {
+    lappend padded [sta::find_instance $name]
+}
+if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 1 -right 1
+}
+before_legalize
+detailed_placement
+check_placement -verbose
+if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 0 -right 0
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $free_cells] new or resized cells legalized, [llength $locked] cells locked"
+global_route -end_incremental -allow_congestion
+
+# The changed nets lose their wires (global_route -end_incremental has removed most) and keep their new guides;
+# every net that keeps its wire loses its guides, so that the router leaves it as it is
+set changed 0
+set removed 0
+dict for {name pins} [net_signatures $block] {
+    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $pins} continue
+    incr changed
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+# Kept nets whose wires on M1 to M3 run over a new or resized cell are drawn again too, on the guides of the first
+# global route, which they keep: the router cannot move a net without guides, and without this the route stood at
+# 2,734 violations after its third pass (3,295 after the second), nearly all of them among new cells
+set bloat [expr {round(0.1 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set bin [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set cell_boxes {}
+foreach name $free_cells {
+    set box [[$block findInst $name] getBBox]
+    set rect [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] [expr {[$box xMax] + $bloat}] \
+        [expr {[$box yMax] + $bloat}]]
+    for {set bx [expr {[lindex $rect 0] / $bin}]} {$bx <= [lindex $rect 2] / $bin} {incr bx} {
+        for {set by [expr {[lindex $rect 1] / $bin}]} {$by <= [lindex $rect 3] / $bin} {incr by} {
+            dict lappend cell_boxes $bx,$by $rect
+        }
+    }
+}
+set low_layers {M1 M2 M3 V1 V2 V3}
+set neighbours {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![llength [$net getGuides]]} continue
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set layer [$path_shape cget -layer]
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                if {![regexp {^VIA(12|23|34)} [$via getName]]} continue
+            } elseif {[$layer getName] ni $low_layers} {
+                continue
+            }
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            for {set bx [expr {$x0 / $bin}]} {!$hit && $bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {!$hit && $by <= $y1 / $bin} {incr by} {
+                    if {![dict exists $cell_boxes $bx,$by]} continue
+                    foreach rect [dict get $cell_boxes $bx,$by] {
+                        lassign $rect cx0 cy0 cx1 cy1
+                        if {$x1 > $cx0 && $x0 < $cx1 && $y1 > $cy0 && $y0 < $cy1} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit} break
+        }
+    }
+    if {$hit} {
+        lappend neighbours $net
+    }
+}
+foreach net $neighbours {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $neighbours] nets with wires over a new or resized cell are drawn again"
+
+# Nets with a marker of the detailed route are drawn again on the guides of the first global route, which they keep
+set marked {}
+if {[file exists $out/reports/5_route_drc.rpt]} {
+    set handle [open $out/reports/5_route_drc.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        lappend marked $name
+    }
+    close $handle
+}
+foreach name [lsort -unique $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name of the detailed route's markers"
+    }
+    if {![llength [$net getGuides]]} {
+        error "eco: net $name of the detailed route's markers has no guide"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts "eco: $name, with a marker of the detailed route, is drawn again"
+}
+set kept 0
+set to_route 0
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        $net clearGuides
+        incr kept
+    } elseif {[llength [$net getGuides]]} {
+        incr to_route
+    } else {
+        lappend unguided [$net getName]
+    }
+}
+# A net with neither wire nor guide must be one that two tiles join by abutment (check-abutment counts them), or a
+# tile output that nothing reads (the last tile of a chain)
+foreach name $unguided {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]]} {
+        error "eco: net $name has neither wire nor guide"
+    }
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            error "eco: net $name has neither wire nor guide"
+        }
+    }
+}
+puts "eco: $changed nets changed ($removed wires removed), $to_route to route, $kept keep their wires, [llength $unguided] joined by abutment"
+
+# SLVT share
 set logic 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -141,23 +367,21 @@ foreach inst [$block getInsts] {
 set share [expr {double($slvt) / $logic}]
 check_slvt_share 5_1_eco $share
 
-# Report and save
-# Faster cells shorten every path through them, so a worst setup slack below the one before stops the stage
+# Report and save for the router
 set after [corner_slacks $corners]
-set wns_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
-if {$wns_after < $wns_before - 1.0} {
-    error "eco: worst setup slack at SS fell from [format %.1f $wns_before] to [format %.1f $wns_after] ps"
-}
 set slew_after [llength [slew_violators $out/reports/5_1_eco_slew_after.txt]]
 report_checks -corner SS -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $out/reports/5_1_eco_setup.txt
 report_checks -corner FF -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $out/reports/5_1_eco_hold.txt
 set lines [concat [list "extracted, before the ECO"] $before [list [format "%-22s %d" slew_pins $slew_before]] \
-    [list "after the ECO"] $after [list [format "%-22s %d" slew_pins $slew_after]] \
-    [list [format "%-22s %d" slvt_swaps $swapped] [format "%-22s %.1f%%" slvt_share [expr {100 * $share}]]]]
+    [list "after the swaps"] $after_swaps \
+    [list "after the repairs, new nets on the global route's estimate"] $after \
+    [list [format "%-22s %d" slew_pins $slew_after]] \
+    [list [format "%-22s %d" slvt_swaps $swapped] [format "%-22s %d" new_or_resized_cells [llength $free_cells]] \
+        [format "%-22s %d" nets_to_route $to_route] [format "%-22s %.1f%%" slvt_share [expr {100 * $share}]]]]
 set handle [open $out/reports/5_1_eco_summary.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
-save_stage 5_1_eco
+save_stage 5_1_eco_place

@@ -1,0 +1,29 @@
+# Top timing ECO route stage: the changed nets only
+#
+# eco.tcl leaves guides only on the nets that it changed, and wires only on the others, so the router draws the
+# changed nets among the routed wires. Started on a database saved after extraction, the same route began with
+# 875,651 violations at 20% of its first pass (extract.tcl).
+
+source $::env(BLOCK_DIR)/stages/common.tcl
+read_cell_views SS
+read_db $out/5_1_eco_place.odb
+
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+detailed_route -output_drc $out/reports/5_1_eco_drc.rpt -output_maze $out/logs/5_1_eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+global_connect
+
+# Count antenna violations and router markers
+set antennas [check_antennas -report_file $out/reports/5_1_eco_antennas.txt]
+set markers 0
+if {[file exists $out/reports/5_1_eco_drc.rpt]} {
+    set handle [open $out/reports/5_1_eco_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+set lines [list [format "%-22s %d" antenna_violations $antennas] [format "%-22s %d" router_violations $markers]]
+set handle [open $out/reports/5_1_eco_summary.txt a]
+puts $handle [join $lines "\n"]
+close $handle
+puts [join $lines "\n"]
+save_stage 5_1_eco

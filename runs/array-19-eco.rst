@@ -1,0 +1,93 @@
+Top timing ECO on the fourth top's routed wires
+===============================================
+
+This record covers the top's timing ECO on the fourth top's detailed route (``5_route.odb`` of
+``runs/array-18-fourth-top.rst``, flow of ``78a6af9``, unchanged). The ECO stages are those of this record's
+commits (``flow/vdiv_array/stages/extract.tcl``, ``eco.tcl`` and ``eco_route.tcl``, described in
+``flow/README.rst``). Scratch sessions ran beside the stages at four threads, the routes at eight.
+
+Vt swaps on the routed wires
+----------------------------
+
+On the extracted wires the fourth top missed setup at SS by 95.1 ps (50 endpoints; the finish's own report read
+-94.9 ps). The worst path ran from ``u_issue.holdoff[0]_reg`` in the south band through three wire buffers up the
+spine to the result slots' clock-gate enables, 956 ps of data, of which the launching ``SDFHx1`` took 134 ps into
+13.4 fF and a ``BUFx3`` 83 ps into 37.7 fF. Every LVT logic cell on a failing path took its SLVT twin where the hold
+slack at its output stayed at least 15 ps (``make swap-array``, five rounds):
+
+.. code-block:: text
+
+   eco: round 0, 102 cells to SLVT
+   eco: round 1, 5 cells to SLVT
+   eco: round 2, 2 cells to SLVT
+   eco: round 3, 4 cells to SLVT
+   eco: round 4, 3 cells to SLVT
+   eco: 116 cells to SLVT on the paths that missed setup at SS
+
+   extracted, before      setup SS -95.1 ps (TNS -2,646.8), hold FF -15.4 ps, 467 slew pins
+   after the swaps        setup SS -48.5 ps (TNS -60.0),    hold FF -15.4 ps, 466 slew pins; SLVT 0.7% of cells
+
+Swapping the registers too gave the same -48.5 ps, so they keep their flavour. What is left at SS is two endpoints
+fed by ``res_ready``: the port's net crosses the die through three ``BUFx12f`` wire buffers to the south band, and
+the last one drives 54 fF, after which an ``AND3x4`` takes 191 ps at its input slew.
+
+Read once after all five rounds, the same swaps came out at -1,007.8 ps at SS (and -808.2 ps at TT, -689.3 ps at FF),
+while the saved database read again gave -48.5 ps. The stage now times every corner after each round, and stops if
+the worst setup slack at SS falls.
+
+Sign-off on the swaps alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``5_1_swap.odb`` finished as the flow's finish does (``finish.tcl``, GDS streamed as ``make finish-array`` does) in a
+folder of its own, and sign-off ran every check but design, bench, coverage, mutants, gatesim, goals, faults and
+record there (``signoff run signoff/vdiv_array.toml -D array_out=...``, ``-j 4``, ``build/signoff/fb``):
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, placement, rtl, grid, crossings, lvs, macros, corners, power (4 of 4),
+         clocks (16 of 16), constrained, exceptions, sdc, ir, drc (3 of 3, 208 windows), levels
+   OPEN  slack        setup/func/SS -0.042507 ns, res_ready to u_issue.ready_held_reg/D; 2 of 9496 endpoints
+                      hold/func/FF -0.020909 ns, iss_tag[0] to u_issue.u_tag_fifo.entry1[0]_reg/D; 36 endpoints
+                      (TT -20.3 ps, 17; SS -15.0 ps, 4); shift mode the same
+   OPEN  electrical   465 slew pins at SS (worst _08552_/A 0.687 ns), 2 capacitance pins
+   OPEN  routing      the fourth top's 3 markers (2 M6 shorts of tile_out_retired[7], 1 M4 corner spacing)
+   OPEN  parasitics   the 112 abutted nets (tool: row)
+   ERROR rebuilt      the run's folder had no reports/power_sources.toml, which the floorplan writes; copied
+                      in from the build, a run of rebuilt alone passed (build/signoff/fb-rebuilt)
+
+Power 69.448 mW; IR drop 0.768% (5.377 mV); clock skew 71.3 ps, port skew 40.0 ps; 21,781 placed cells, 986,459 um of
+wire. Setup went from -94.9 to -42.5 ps at SS, with hold, slew and routing as before.
+
+The extractor rewrites the wires
+--------------------------------
+
+The first swap run extracted in the same session and saved its database afterwards. Its finished top read, in
+sign-off's routing check (``--only routing,lvs,placement``, ``build/signoff/eco-layout``), thousands of new
+violations, among them 1,233 corner spacings on M3, 2,621 on M4 and 2,159 on M5, while LVS and placement passed.
+The database written after extraction holds every net's wire in another encoding (connected paths from pin to pin
+in place of the router's segments; its DEF is 26 MB against 51 MB). Started on such a database, the
+router read 875,651 violations at 20% of its first pass with one net to draw, where the same test on
+``5_route.odb`` read 4 (14 at the pass's end). The earlier ECOs of the top saved their database after extracting in
+the same session, which fits their routes' 803,428 and 825,179 violations on kept wires
+(``runs/array-16-eco-reroute.rst``). The ECO now extracts in a session of its own that saves nothing
+(``extract.tcl``), and every database above was made that way.
+
+ECO with new cells
+------------------
+
+After the swaps, ``eco.tcl`` repairs on the same wires with new cells: ``repair_design`` found 339 slew
+violations, resized 112 cells and inserted 293 buffers, one net took a halfway repeater (9 repeaters in all),
+setup repair resized 7 cells (it could not buffer ``wire6291``, the ``res_ready`` net) and hold repair inserted 98
+buffers. The new cells' figures, on the global route's estimate for the new nets:
+
+.. code-block:: text
+
+   setup SS -16.5 ps, hold SS +24.4, TT +14.4, FF +7.5 ps; no slew pin over the limit
+   517 new or resized cells, legalized with 21,664 cells locked; 1,080 nets changed
+
+Routing only the changed nets (every other net keeps its wire and has no guide) went 17,322, 3,295 and 2,734
+violations over the first three passes, and was stopped in the fourth at 2,610: the router cannot move a net
+without guides. (A first such run, 17,288 and 3,340, was killed by the kernel for memory in its third pass, while
+sign-off's timing sessions ran beside it.) The stage now also draws again every kept net whose wire on M1 to M3 runs over a new or resized
+cell (2,065 nets), on the guides of the first global route, and the net with the detailed route's two markers
+(``tile_out_retired[7]``): 3,148 nets to route.
