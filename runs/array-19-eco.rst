@@ -85,9 +85,40 @@ buffers. The new cells' figures, on the global route's estimate for the new nets
    setup SS -16.5 ps, hold SS +24.4, TT +14.4, FF +7.5 ps; no slew pin over the limit
    517 new or resized cells, legalized with 21,664 cells locked; 1,080 nets changed
 
-Routing only the changed nets (every other net keeps its wire and has no guide) went 17,322, 3,295 and 2,734
-violations over the first three passes, and was stopped in the fourth at 2,610: the router cannot move a net
-without guides. (A first such run, 17,288 and 3,340, was killed by the kernel for memory in its third pass, while
-sign-off's timing sessions ran beside it.) The stage now also draws again every kept net whose wire on M1 to M3 runs over a new or resized
-cell (2,065 nets), on the guides of the first global route, and the net with the detailed route's two markers
-(``tile_out_retired[7]``): 3,148 nets to route.
+The route draws only the nets with guides among the kept wires (``eco_route.tcl``, eight threads). Violations after
+each pass, numbered from 0 as the router numbers them:
+
+.. code-block:: text
+
+   run                                              nets     pass 0   pass 1   pass 2   later
+   changed nets only                                1,083    17,322   3,295    2,734    2,610 at 40% of pass 3; stopped
+   + 2,065 kept nets over new cells, + the marker   3,148    28,776   3,409    -        1,458 in the report after pass 5,
+                                                                                         1,588 after pass 6; stopped
+   + the spine foot's corner held free of new       2,806    28,212   3,601    2,912    see below
+     cells (x 80 to 100 um, y 0 to 40 um)
+
+A first run of the first kind, 17,288 and 3,340, was killed by the kernel for memory in pass 2, while sign-off's
+timing sessions ran beside it. The router cannot move a net without guides, so the second run also drew again every
+kept net whose wire on M1 to M3 runs over a new or resized cell, on the guides of the first global route, and the
+net with the detailed route's two markers (``tile_out_retired[7]``). Its report after pass 5 put 1,344 of its 1,458
+violations in the corner where the south band meets the spine's west edge (x 80 to 100 um, y 0 to 40 um; 941 of
+them at y 20 to 40 um), where 54 new and 29 moved or resized
+cells of 633 stood; the report's largest classes were end-of-line keep-outs and shorts on M2 to M5. The third run holds every free site of that corner with a fixed filler while it legalizes, as
+the second top's ECO did (``runs/array-16-eco-reroute.rst``).
+
+Since none of these routes has come clean, the finish reads the swaps alone (``vdiv_array_FINISH_IN`` is
+``5_1_swap``), and ``vdiv_array_FINISH_IN=5_1_eco`` finishes from the ECO with new cells only on request.
+
+Own checks on the finished swaps
+--------------------------------
+
+``make swap-array finish-array`` rebuilt ``5_1_swap.odb`` and ``6_final`` in the build folder from the committed
+stages; the final DEF and netlist are byte for byte those of the folder that sign-off judged above. The layout is
+the fourth top's (``runs/array-18-routed.png``): no cell moved and no wire changed.
+
+.. code-block:: text
+
+   make vt-array          cells 21,780: LVT 21,632, SLVT 148 (0.7%) against 28%: PASS
+   make check-abutment    24,808 routed signal nets, 112 joined by abutment, 0 other nets without wire: PASS
+   make clock-tree-array  SS 393.0 to 491.9 ps, skew 98.9 ps; TT 305.8 to 380.4 ps, 74.6 ps; FF 252.7 to 317.8 ps,
+                          65.1 ps: PASS at every corner (the swaps touch no clock cell)

@@ -2,9 +2,10 @@
 
 ARRAY_BACKEND_COMMON = $(vdiv_array_COMMON) $(vdiv_array_SDC) $(ARRAY_STAGES)/backend.tcl flow/lib/corners.tcl \
     $(ARRAY_OUT)/tile_views.sha
-# The top finishes from its timing ECO (eco.tcl, eco_route.tcl); vdiv_array_FINISH_IN=5_route finishes from the
-# detailed route without it.
-vdiv_array_FINISH_IN ?= 5_1_eco
+# The top finishes from the ECO's Vt swaps (make swap-array). The ECO with new cells (make eco-array) has not
+# routed clean yet (runs/array-19-eco.rst); vdiv_array_FINISH_IN=5_1_eco finishes from it, and =5_route from the
+# detailed route itself.
+vdiv_array_FINISH_IN ?= 5_1_swap
 TILE_GDS ?= $(BUILD)/vdiv_tile/6_final.gds
 
 # Clock tree: the top's tree, the tiles' H-tree and the delay that balances them, then setup and hold repair

@@ -207,8 +207,57 @@ foreach name $free_cells {
 if {[llength $padded]} {
     set_placement_padding -instances $padded -left 1 -right 1
 }
+# Nothing new goes into the corner where the south band meets the spine's west edge, below tile 0 (x 80 to 100 um,
+# y 0 to 40 um). The first route only just fitted it, and earlier ECOs' reroutes stalled there. With this ECO's cells
+# there (54 new and 29 moved or resized of 633) the route read 1,588 violations after pass 6, and 1,344 of the 1,458
+# in the report after pass 5 lay in that corner. A placement blockage over it was not heeded by the
+# legalizer, so every free site of the corner holds a fixed one-site filler during legalization; the cells already
+# there stay.
+proc fill_free_sites {block box master} {
+    lassign $box x0 y0 x1 y1
+    set occupied {}
+    # Only fixed cells hold their sites: the cells to legalize may lie over a filler and move out
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} continue
+        set bbox [$inst getBBox]
+        if {[$bbox xMax] <= $x0 || [$bbox xMin] >= $x1 || [$bbox yMax] <= $y0 || [$bbox yMin] >= $y1} continue
+        dict lappend occupied [$bbox yMin] [list [$bbox xMin] [$bbox xMax]]
+    }
+    set fillers {}
+    foreach row [$block getRows] {
+        set bbox [$row getBBox]
+        set y [$bbox yMin]
+        if {$y < $y0 || [$bbox yMax] > $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} continue
+        set site_width [[$row getSite] getWidth]
+        set taken [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+        set start [expr {[$bbox xMin] + (max($x0 - [$bbox xMin], 0) + $site_width - 1) / $site_width * $site_width}]
+        for {set x $start} {$x + $site_width <= min($x1, [$bbox xMax])} {incr x $site_width} {
+            set free 1
+            foreach span $taken {
+                if {$x < [lindex $span 1] && $x + $site_width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            set inst [odb::dbInst_create $block $master eco_corner_fill_[llength $fillers]]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend fillers $inst
+        }
+    }
+    return $fillers
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set corner_fillers [fill_free_sites $block [list [expr {round(80 * $dbu)}] 0 [expr {round(100 * $dbu)}] \
+    [expr {round(40 * $dbu)}]] [[ord::get_db] findMaster [kit_cell FILLERxp5 LVT]]]
+puts "eco: [llength $corner_fillers] free sites of the corner held during legalization"
 before_legalize
 detailed_placement
+foreach inst $corner_fillers {
+    odb::dbInst_destroy $inst
+}
 check_placement -verbose
 if {[llength $padded]} {
     set_placement_padding -instances $padded -left 0 -right 0
@@ -233,8 +282,9 @@ dict for {name pins} [net_signatures $block] {
     }
 }
 # Kept nets whose wires on M1 to M3 run over a new or resized cell are drawn again too, on the guides of the first
-# global route, which they keep: the router cannot move a net without guides, and without this the route stood at
-# 2,734 violations after its third pass (3,295 after the second), nearly all of them among new cells
+# global route, which they keep, since the router cannot move a net without guides. Without this the route read
+# 17,322, 3,295 and 2,734 violations after passes 0 to 2; with it (2,065 such nets) 28,776 and 3,409 after passes 0
+# and 1 and 1,588 after pass 6 (runs/array-19-eco.rst)
 set bloat [expr {round(0.1 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set bin [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set cell_boxes {}
