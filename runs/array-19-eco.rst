@@ -94,11 +94,14 @@ each pass, numbered from 0 as the router numbers them:
    changed nets only                                1,083    17,322   3,295    2,734    2,610 at 40% of pass 3; stopped
    + 2,065 kept nets over new cells, + the marker   3,148    28,776   3,409    -        1,458 in the report after pass 5,
                                                                                          1,588 after pass 6; stopped
-   + the spine foot's corner held free of new       2,806    28,212   3,601    2,912    see below
-     cells (x 80 to 100 um, y 0 to 40 um)
+   + the spine foot's corner held free of new       2,806    28,212   3,601    2,912    2,441, 2,255 and 2,108 after
+     cells (x 80 to 100 um, y 0 to 40 um)                                               passes 3 to 5; killed in pass 6
+                                                                                         at 2,003
 
 A first run of the first kind, 17,288 and 3,340, was killed by the kernel for memory in pass 2, while sign-off's
-timing sessions ran beside it. The router cannot move a net without guides, so the second run also drew again every
+timing sessions ran beside it; the third run was killed the same way in pass 6, while gate simulation's Verilator
+build ran beside it (each route held about 22 GB of the machine's 47 GB). Its first passes took 15 to 20 minutes
+each at eight threads, its later ones 3 to 5. The router cannot move a net without guides, so the second run also drew again every
 kept net whose wire on M1 to M3 runs over a new or resized cell, on the guides of the first global route, and the
 net with the detailed route's two markers (``tile_out_retired[7]``). Its report after pass 5 put 1,344 of its 1,458
 violations in the corner where the south band meets the spine's west edge (x 80 to 100 um, y 0 to 40 um; 941 of
@@ -122,3 +125,18 @@ the fourth top's (``runs/array-18-routed.png``): no cell moved and no wire chang
    make check-abutment    24,808 routed signal nets, 112 joined by abutment, 0 other nets without wire: PASS
    make clock-tree-array  SS 393.0 to 491.9 ps, skew 98.9 ps; TT 305.8 to 380.4 ps, 74.6 ps; FF 252.7 to 317.8 ps,
                           65.1 ps: PASS at every corner (the swaps touch no clock cell)
+
+Not run on this database: the scan-shift simulation (``make scan-array``), ``make ir-array`` and ``make
+flat-timing``; their figures on the fourth top (``runs/array-18-fourth-top.rst``) were made on the same placement and
+wires with 116 cells in another flavour.
+
+Next
+----
+
+- The south band has no room left for the ECO's cells: every route above stalled in it. Leave room there at
+  placement, or repair slew and hold before the detailed route with margins that the extracted wires justify
+  (the detailed route's detours in the band made 466 slew pins where the global route's estimate showed none).
+- Hold on the issue inputs: the south band's registers clock about 57 ps after the mean arrival that the input
+  budget counts from; the ungated registers' trunk to the band (43.4 ps once extracted) is the place to gain it.
+- ``res_ready``: the port's net needs repeaters along its course to the south band, which setup repair could not
+  add on the routed wires (``makeBufferedNet failed for driver wire6291/Y``).
