@@ -125,6 +125,8 @@ the fourth top's (``runs/array-18-routed.png``): no cell moved and no wire chang
    make check-abutment    24,808 routed signal nets, 112 joined by abutment, 0 other nets without wire: PASS
    make clock-tree-array  SS 393.0 to 491.9 ps, skew 98.9 ps; TT 305.8 to 380.4 ps, 74.6 ps; FF 252.7 to 317.8 ps,
                           65.1 ps: PASS at every corner (the swaps touch no clock cell)
+   signoff --only gatesim 24 of 24 items passed, 1,945 s at -j 6 (build/signoff/gatesim-swap; the third ECO route
+                          ran beside it until the kernel killed the route for memory)
 
 Not run on this database: the scan-shift simulation (``make scan-array``), ``make ir-array`` and ``make
 flat-timing``; their figures on the fourth top (``runs/array-18-fourth-top.rst``) were made on the same placement and
