@@ -8,7 +8,8 @@ vdiv_array_SDC ?= constraints/vdiv_array.func.sdc
 vdiv_array_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(vdiv_array_DESIGN_JSON))
 ARRAY_STAGES := $(vdiv_array_DIR)/stages
-vdiv_array_COMMON = $(vdiv_array_DIR)/setup.tcl $(ARRAY_STAGES)/common.tcl flow/lib/kit.tcl flow/lib/stages.tcl
+vdiv_array_COMMON = $(vdiv_array_DIR)/setup.tcl $(ARRAY_STAGES)/common.tcl flow/lib/kit.tcl flow/lib/stages.tcl \
+    $(vdiv_array_DIR)/layer_rc.tcl
 vdiv_array_ENV = DESIGN=vdiv_array BLOCK_DIR=$(vdiv_array_DIR) OUT=$(vdiv_array_OUT) SDC=$(vdiv_array_SDC) \
     RTL_FILES="$(vdiv_array_RTL)"
 vdiv_array_OR = $(vdiv_array_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)

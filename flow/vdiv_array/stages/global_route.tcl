@@ -109,15 +109,19 @@ set gap [register_tree_gap]
 puts [format "route: %d delay buffers removed, ungated registers %.1f ps after the other flops at SS" $removed $gap]
 puts [join [concat [corner_slacks $corners] [clock_balance_lines]] "\n"]
 
-# Repair slew and capacitance on the routed wires in LVT, with a margin for extraction
+# Repair slew and capacitance on the routed wires in LVT, with a margin for the detailed route
+# The fourth top's detailed route left 466 pins over the slew limit at SS, up to 0.687 ns, most of them scan nets from
+# an operand register's QN that went round the south band; its global route, at a margin of 10%, read far fewer.
 set_dont_use {*_ASAP7_75t_SL}
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {*_ASAP7_75t_SL}
 set_place_dont_use
 
-# Repair setup at SS to 10 ps and hold to 10 ps, then legalize and reroute what moved
+# Repair setup at SS to 10 ps and hold to 15 ps, then legalize and reroute what moved
+# Sign-off read hold at FF 5.5 ps worse than the flow's own timing on the same extracted wires of the fourth top
+# (-20.9 against -15.4 ps), so hold repair keeps 5 ps more than at the clock tree stage.
 set route_setup_margin_ps 10
-set hold_margin_ps 10
+set hold_margin_ps 15
 repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes $timing_repair_passes -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $route_setup_margin_ps -max_buffer_percent 50 \
     -max_passes $timing_repair_passes -verbose
