@@ -32,7 +32,7 @@ help:
 FORCE:
 
 # Unpack the kit's Liberty for both tools
-KIT_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,\
+KIT_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS TT FF,\
     $(foreach family,AO_$(vt)_$(corner)_nldm_211120 INVBUF_$(vt)_$(corner)_nldm_220122 \
         OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120 SEQ_$(vt)_$(corner)_nldm_220123,\
         $(KIT_LIB_DIR)/asap7sc7p5t_$(family).lib)))

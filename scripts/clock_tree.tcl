@@ -94,7 +94,7 @@ proc measure {} {
     set ::env(KIT_LIB_DIR) [setting KIT_LIB_DIR build/kit/asap7/lib]
     uplevel #0 [list source $::env(FLOW_DIR)/lib/kit.tcl]
     uplevel #0 [list source $::platform_dir/liberty_suppressions.tcl]
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
         foreach file [kit_liberty $corner $vt] {
             read_liberty $file
         }

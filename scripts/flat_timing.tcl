@@ -221,7 +221,7 @@ proc read_cells {corner {tile_lib ""}} {
     set ::env(KIT_LIB_DIR) [setting KIT_LIB_DIR build/kit/asap7/lib]
     uplevel #0 [list source [setting FLOW_DIR flow]/lib/kit.tcl]
     suppress_msg 1212 198
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
         foreach file [kit_liberty $corner $vt] {
             read_liberty $file
         }

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/lib/kit.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 # Views and database
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
     foreach file [kit_liberty $corner $vt] {
         read_liberty $file
     }

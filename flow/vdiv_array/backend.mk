@@ -36,6 +36,15 @@ $(ARRAY_OUT)/5_route.odb: $(ARRAY_OUT)/5_route.odb.sha
 	$(call run_array_stage,5_route,$(ARRAY_STAGES)/route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_route_summary.txt
 
+# The nets of the detailed route's last markers drawn again, with M7 barred along the tiles' long edges
+$(ARRAY_OUT)/5_1_mend.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/mend.tcl
+
+$(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
+	@echo "== route mending vdiv_array"
+	$(call run_array_stage,5_1_mend,$(ARRAY_STAGES)/mend.tcl)
+	@cat $(ARRAY_OUT)/reports/5_1_mend_summary.txt
+
 # Timing ECO on the extracted wires of the routed database
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
@@ -48,14 +57,16 @@ $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	$(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_eco_summary.txt
 
-# The ECO's Vt swaps alone, with no new cell and no route (vdiv_array_FINISH_IN=5_1_swap finishes from it)
-$(ARRAY_OUT)/5_1_swap.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
+# The ECO's Vt swaps alone, with no new cell and no route (vdiv_array_FINISH_IN=5_1_swap finishes from it), on the
+# mended route (vdiv_array_SWAP_IN=5_route swaps on the detailed route itself)
+vdiv_array_SWAP_IN ?= 5_1_mend
+$(ARRAY_OUT)/5_1_swap.odb.sha: $(ARRAY_OUT)/$(vdiv_array_SWAP_IN).odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl
 
 $(ARRAY_OUT)/5_1_swap.odb: $(ARRAY_OUT)/5_1_swap.odb.sha
 	@echo "== Vt swaps vdiv_array"
-	STAGE_IN=5_route $(call run_array_stage,5_1_swap_extract,$(ARRAY_STAGES)/extract.tcl)
-	ECO_SWAPS_ONLY=1 $(call run_array_stage,5_1_swap,$(ARRAY_STAGES)/eco.tcl)
+	STAGE_IN=$(vdiv_array_SWAP_IN) $(call run_array_stage,5_1_swap_extract,$(ARRAY_STAGES)/extract.tcl)
+	ECO_IN=$(vdiv_array_SWAP_IN) ECO_SWAPS_ONLY=1 $(call run_array_stage,5_1_swap,$(ARRAY_STAGES)/eco.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_swap_summary.txt
 
 # Finish: fill, final database, DEF, netlist, SPEF of each corner and timing on it
@@ -70,14 +81,17 @@ $(ARRAY_OUT)/6_final.odb: $(ARRAY_OUT)/6_final.odb.sha
 $(ARRAY_OUT)/6_final.def $(ARRAY_OUT)/6_final.v: $(ARRAY_OUT)/6_final.odb
 
 # GDS: the final DEF streamed with the kit's cell layouts and the tile's own GDS in every tile
-$(ARRAY_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_VIEWS)/vdiv_tile.lef | $(ARRAY_OUT)/.dirs
+# The top's hold swaps (eco.tcl) use the kit's RVT cells, which the tile does not
+ARRAY_RVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+ARRAY_RVT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+$(ARRAY_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_VIEWS)/vdiv_tile.lef $(ARRAY_RVT_LEF) | $(ARRAY_OUT)/.dirs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(KIT_LEFS) $(TILE_VIEWS)/vdiv_tile.lef --reference-dir $(ARRAY_OUT)
+	    --lef-files $(KIT_LEFS) $(ARRAY_RVT_LEF) $(TILE_VIEWS)/vdiv_tile.lef --reference-dir $(ARRAY_OUT)
 
 $(ARRAY_OUT)/6_final.gds: $(ARRAY_OUT)/6_final.def $(ARRAY_OUT)/klayout.lyt $(TILE_GDS)
 	@echo "== GDS vdiv_array"
 	$(KLAYOUT) -zz -rd design_name=vdiv_array -rd in_def=$(ARRAY_OUT)/6_final.def \
-	    -rd in_files="$(KIT_GDS) $(TILE_GDS)" -rd layer_map= -rd seal_file= \
+	    -rd in_files="$(KIT_GDS) $(ARRAY_RVT_GDS) $(TILE_GDS)" -rd layer_map= -rd seal_file= \
 	    -rd out_file=$@ -rd tech_file=$(ARRAY_OUT)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py >$(ARRAY_OUT)/logs/6_gds.log 2>&1 || \
 	    { tail -20 $(ARRAY_OUT)/logs/6_gds.log; exit 1; }
@@ -85,6 +99,7 @@ $(ARRAY_OUT)/6_final.gds: $(ARRAY_OUT)/6_final.def $(ARRAY_OUT)/klayout.lyt $(TI
 	@ls -l $@
 
 .PHONY: cts-array global-route-array route-array eco-array swap-array finish-array clock-tree-array signoff-array picture-array
+.PHONY: fit-rc-array
 cts-array: $(ARRAY_OUT)/4_cts.odb
 global-route-array: $(ARRAY_OUT)/5_1_grt.odb
 route-array: $(ARRAY_OUT)/5_route.odb
@@ -110,7 +125,13 @@ clock-tree-array: $(ARRAY_OUT)/6_final.odb
 signoff-array: $(ARRAY_OUT)/6_final.odb $(ARRAY_OUT)/6_final.gds
 	$(SIGNOFF) run signoff/vdiv_array.toml -j $(THREADS) --out $(BUILD)/signoff/vdiv_array $(SIGNOFF_ARGS)
 
+# Fit the wire estimate's layer values to the final database's extraction (flow/vdiv_array/layer_rc.tcl, committed)
+FIT_SOURCE ?= the routed top
+fit-rc-array: $(ARRAY_OUT)/6_final.odb
+	python3 scripts/fit_layer_rc.py $(ARRAY_OUT)/6_final.def $(ARRAY_OUT)/6_final_SS.spef $(PLATFORM_DIR)/setRC.tcl \
+	    $(vdiv_array_DIR)/layer_rc.tcl "$(FIT_SOURCE)"
+
 # Picture of the routed top
 picture-array: $(ARRAY_OUT)/6_final.def
 	$(KLAYOUT) -zz -rd def_file=$< -rd png_file=$(ARRAY_OUT)/6_final.png \
-	    -rd lef_files="$(KIT_LEFS) $(TILE_VIEWS)/vdiv_tile.lef" -r flow/scripts/picture.py
+	    -rd lef_files="$(KIT_LEFS) $(ARRAY_RVT_LEF) $(TILE_VIEWS)/vdiv_tile.lef" -r flow/scripts/picture.py

@@ -8,6 +8,9 @@
 # where the hold slack at its output, over every corner, stays at least eco_swap_hold_guard_ps, since the faster
 # cell also shortens the hold paths through it.
 #
+# Hold next, with no new cell either: every LVT logic cell on a path that misses hold by a few ps takes its slower
+# RVT twin where the setup slack allows. With ECO_SWAPS_ONLY=1 (make swap-array) the stage ends there.
+#
 # Then the repairs that need new cells, on the same wires: slew and capacitance, the setup that the swaps left,
 # and hold. Only new and resized cells move, and only the nets that they change lose their wires and get guides;
 # every other net keeps its wire and loses its guides, so that the router (eco_route.tcl, a session of its own)
@@ -15,11 +18,19 @@
 
 source $::env(BLOCK_DIR)/stages/backend.tcl
 set ::clock_tree_built 1
-load_top_corners 5_route
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+load_top_corners $eco_in
+# The RVT cells, for the hold swaps below
+read_lef -library [kit_cell_lef RVT]
+foreach corner $corners {
+    foreach file [kit_liberty $corner RVT] {
+        read_liberty -corner $corner $file
+    }
+}
 
 # Time every corner on the routed wires, extracted in a session of their own (extract.tcl)
 foreach corner $corners {
-    read_spef -corner $corner $out/5_route.spef
+    read_spef -corner $corner $out/$eco_in.spef
 }
 set before [corner_slacks $corners]
 set wns_before [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
@@ -29,10 +40,10 @@ puts [join $before "\n"]
 set eco_swap_hold_guard_ps 15
 set eco_swap_rounds 8
 
-# The SLVT master of an LVT cell, or "" where there is none; stops on a pair whose layouts differ outside the
-# implant layers
-proc eco_twin_master {name} {
-    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+# The SLVT (or, with flavour R, the RVT) master of an LVT cell, or "" where there is none; stops on a pair whose
+# layouts differ outside the implant layers
+proc eco_twin_master {name {flavour SL}} {
+    if {![regsub {_ASAP7_75t_L$} $name "_ASAP7_75t_$flavour" twin]} {
         return ""
     }
     set db [ord::get_db]
@@ -124,16 +135,68 @@ proc eco_swap_setup_paths {guard_ps rounds} {
 set swapped [eco_swap_setup_paths $eco_swap_hold_guard_ps $eco_swap_rounds]
 puts "eco: $swapped cells to SLVT on the paths that missed setup at SS"
 
-set after_swaps [corner_slacks $corners]
+set after_setup_swaps [corner_slacks $corners]
 set wns_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
 if {$wns_after < $wns_before - 1.0} {
     error "eco: worst setup slack at SS fell from [format %.1f $wns_before] to [format %.1f $wns_after] ps"
 }
 
+# Hold, with no new cell either: every LVT logic cell on a path that misses hold by the target at any corner takes
+# its RVT twin, which is slower, where the setup slack at its output stays at least eco_hold_swap_setup_guard_ps.
+# The RVT views differ from the LVT ones only in the implant layer too (eco_twin_master). Sign-off read the fourth
+# top's hold 5.5 ps worse at FF than this stage's timing on the same extracted wires (-20.9 against -15.4 ps), so
+# the target is 6 ps.
+set eco_hold_target_ps 6
+set eco_hold_swap_setup_guard_ps 40
+proc eco_swap_hold_paths {target_ps guard_ps rounds} {
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set names {}
+        foreach corner $::corners {
+            foreach path [find_timing_paths -corner $corner -path_delay min -slack_max $target_ps \
+                    -group_path_count 2000 -endpoint_path_count 1] {
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+                    lappend names [get_full_name $pin]
+                }
+            }
+        }
+        set swaps {}
+        foreach name [lsort -unique $names] {
+            set pin [get_pins $name]
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
+            set twin [eco_twin_master $master R]
+            if {$twin eq ""} continue
+            if {[get_property $pin slack_max] < $guard_ps} continue
+            dict set swaps [get_full_name $cell] $twin
+        }
+        if {![dict size $swaps]} break
+        dict for {cell twin} $swaps {
+            replace_cell [get_cells $cell] $twin
+        }
+        incr total [dict size $swaps]
+        puts "eco: round $round, [dict size $swaps] cells to RVT"
+        puts [join [corner_slacks $::corners] "\n"]
+    }
+    return $total
+}
+set hold_swapped [eco_swap_hold_paths $eco_hold_target_ps $eco_hold_swap_setup_guard_ps $eco_swap_rounds]
+puts "eco: $hold_swapped cells to RVT on the paths that missed hold by $eco_hold_target_ps ps"
+
+set after_swaps [corner_slacks $corners]
+set wns_final [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+if {$wns_final < $wns_after - 1.0} {
+    error "eco: the RVT swaps took the worst setup slack at SS from [format %.1f $wns_after] to [format %.1f $wns_final] ps"
+}
+
 # With ECO_SWAPS_ONLY=1 (make swap-array) the stage ends here as 5_1_swap.odb, which needs no route
 if {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)} {
     set lines [concat [list "extracted, before the ECO"] $before [list [format "%-22s %d" slew_pins $slew_before]] \
-        [list "after the swaps"] $after_swaps [list [format "%-22s %d" slvt_swaps $swapped]]]
+        [list "after the SLVT swaps"] $after_setup_swaps [list "after the RVT swaps"] $after_swaps \
+        [list [format "%-22s %d" slvt_swaps $swapped] [format "%-22s %d" rvt_swaps $hold_swapped]]]
     set handle [open $out/reports/5_1_swap_summary.txt w]
     puts $handle [join $lines "\n"]
     close $handle
@@ -352,8 +415,8 @@ puts "eco: [llength $neighbours] nets with wires over a new or resized cell are 
 
 # Nets with a marker of the detailed route are drawn again on the guides of the first global route, which they keep
 set marked {}
-if {[file exists $out/reports/5_route_drc.rpt]} {
-    set handle [open $out/reports/5_route_drc.rpt]
+if {[file exists $out/reports/${eco_in}_drc.rpt]} {
+    set handle [open $out/reports/${eco_in}_drc.rpt]
     foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
         lappend marked $name
     }
