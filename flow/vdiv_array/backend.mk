@@ -47,7 +47,7 @@ $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 
 # Timing ECO on the extracted wires of the routed database
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl $(ARRAY_STAGES)/rvt.tcl \
 	    $(ARRAY_STAGES)/eco_route.tcl
 
 $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
@@ -61,7 +61,7 @@ $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 # mended route (vdiv_array_SWAP_IN=5_route swaps on the detailed route itself)
 vdiv_array_SWAP_IN ?= 5_1_mend
 $(ARRAY_OUT)/5_1_swap.odb.sha: $(ARRAY_OUT)/$(vdiv_array_SWAP_IN).odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl $(ARRAY_STAGES)/rvt.tcl
 
 $(ARRAY_OUT)/5_1_swap.odb: $(ARRAY_OUT)/5_1_swap.odb.sha
 	@echo "== Vt swaps vdiv_array"
@@ -71,7 +71,7 @@ $(ARRAY_OUT)/5_1_swap.odb: $(ARRAY_OUT)/5_1_swap.odb.sha
 
 # Finish: fill, final database, DEF, netlist, SPEF of each corner and timing on it
 $(ARRAY_OUT)/6_final.odb.sha: $(ARRAY_OUT)/$(vdiv_array_FINISH_IN).odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/finish.tcl $(ARRAY_STAGES)/grid_vias.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/finish.tcl $(ARRAY_STAGES)/grid_vias.tcl $(ARRAY_STAGES)/rvt.tcl
 
 $(ARRAY_OUT)/6_final.odb: $(ARRAY_OUT)/6_final.odb.sha
 	@echo "== finish vdiv_array"

@@ -17,16 +17,12 @@
 # draws only the changed nets. The database is never saved after extraction in a session (extract.tcl).
 
 source $::env(BLOCK_DIR)/stages/backend.tcl
+source $::env(BLOCK_DIR)/stages/rvt.tcl
 set ::clock_tree_built 1
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
-load_top_corners $eco_in
-# The RVT cells, for the hold swaps below
+load_top_corners_rvt $eco_in
+# The RVT cells' views, for the hold swaps below
 read_lef -library [kit_cell_lef RVT]
-foreach corner $corners {
-    foreach file [kit_liberty $corner RVT] {
-        read_liberty -corner $corner $file
-    }
-}
 
 # Time every corner on the routed wires, extracted in a session of their own (extract.tcl)
 foreach corner $corners {
@@ -40,10 +36,11 @@ puts [join $before "\n"]
 set eco_swap_hold_guard_ps 15
 set eco_swap_rounds 8
 
-# The SLVT (or, with flavour R, the RVT) master of an LVT cell, or "" where there is none; stops on a pair whose
-# layouts differ outside the implant layers
+# The SLVT master of an LVT cell, or with flavour R the RVT master of an LVT or SLVT cell, or "" where there is none;
+# stops on a pair whose layouts differ outside the implant layers
 proc eco_twin_master {name {flavour SL}} {
-    if {![regsub {_ASAP7_75t_L$} $name "_ASAP7_75t_$flavour" twin]} {
+    set from_flavours [expr {$flavour eq "R" ? "L|SL" : "L"}]
+    if {![regsub "_ASAP7_75t_($from_flavours)\$" $name "_ASAP7_75t_$flavour" twin]} {
         return ""
     }
     set db [ord::get_db]
@@ -141,8 +138,10 @@ if {$wns_after < $wns_before - 1.0} {
     error "eco: worst setup slack at SS fell from [format %.1f $wns_before] to [format %.1f $wns_after] ps"
 }
 
-# Hold, with no new cell either: every LVT logic cell on a path that misses hold by the target at any corner takes
-# its RVT twin, which is slower, where the setup slack at its output stays at least eco_hold_swap_setup_guard_ps.
+# Hold, with no new cell either: every LVT or SLVT cell on a path that misses hold by the target at any corner takes
+# its RVT twin, which is slower, where the setup slack at its output stays at least eco_hold_swap_setup_guard_ps; a
+# register that launches such a path does so too where every data pin keeps that slack (a scan path from one
+# register's QN straight into the next one's SI has no other cell).
 # The RVT views differ from the LVT ones only in the implant layer too (eco_twin_master). Sign-off read the fourth
 # top's hold 5.5 ps worse at FF than this stage's timing on the same extracted wires (-20.9 against -15.4 ps), so
 # the target is 6 ps.
@@ -167,10 +166,23 @@ proc eco_swap_hold_paths {target_ps guard_ps rounds} {
             set pin [get_pins $name]
             set cell [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
-            if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
+            if {[regexp {^(ICG|DHL|DLL)} $master]} continue
             set twin [eco_twin_master $master R]
             if {$twin eq ""} continue
             if {[get_property $pin slack_max] < $guard_ps} continue
+            # A register that launches the path is slower to its output and needs more setup at its inputs in RVT:
+            # every data pin keeps the guard too
+            if {[regexp {^(DFF|SDF)} $master]} {
+                set short 0
+                foreach other [get_pins -of_objects $cell] {
+                    if {[get_property $other lib_pin_name] eq "CLK"} continue
+                    set slack [get_property $other slack_max]
+                    if {$slack ne "INF" && $slack < $guard_ps} {
+                        set short 1
+                    }
+                }
+                if {$short} continue
+            }
             dict set swaps [get_full_name $cell] $twin
         }
         if {![dict size $swaps]} break
@@ -178,6 +190,11 @@ proc eco_swap_hold_paths {target_ps guard_ps rounds} {
             replace_cell [get_cells $cell] $twin
         }
         incr total [dict size $swaps]
+        # Read the wires again before timing: on the fifth top's route the incremental update after these swaps read
+        # hold at FF -7.7 ps where the saved database, read again, read +6.0 ps
+        foreach corner $::corners {
+            read_spef -corner $corner $::out/$::eco_in.spef
+        }
         puts "eco: round $round, [dict size $swaps] cells to RVT"
         puts [join [corner_slacks $::corners] "\n"]
     }

@@ -1,19 +1,9 @@
 # Top finish stage
 
 source $::env(BLOCK_DIR)/stages/backend.tcl
+source $::env(BLOCK_DIR)/stages/rvt.tcl
 set ::clock_tree_built 1
-load_top_corners $::env(STAGE_IN)
-# The RVT cells of the ECO's hold swaps (eco.tcl)
-foreach lib [[ord::get_db] getLibs] {
-    if {[file rootname [$lib getName]] eq [file rootname [file tail [kit_cell_lef RVT]]]} {
-        foreach corner $corners {
-            foreach file [kit_liberty $corner RVT] {
-                read_liberty -corner $corner $file
-            }
-        }
-        puts "finish: RVT Liberty read for [$lib getName]"
-    }
-}
+load_top_corners_rvt $::env(STAGE_IN)
 
 # Straighten the grid's via stacks on M5 and M6 (grid_vias.tcl), and stop if any stack still bends
 source $::env(BLOCK_DIR)/stages/grid_vias.tcl
