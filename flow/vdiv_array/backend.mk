@@ -38,22 +38,24 @@ $(ARRAY_OUT)/5_route.odb: $(ARRAY_OUT)/5_route.odb.sha
 
 # The nets of the detailed route's last markers drawn again, with M7 barred along the tiles' long edges
 $(ARRAY_OUT)/5_1_mend.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/mend.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/mend.tcl $(ARRAY_STAGES)/edge_bars.tcl
 
 $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 	@echo "== route mending vdiv_array"
 	$(call run_array_stage,5_1_mend,$(ARRAY_STAGES)/mend.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_mend_summary.txt
 
-# Timing ECO on the extracted wires of the routed database
+# Timing ECO on the extracted wires of the routed database: the Vt swaps, then the repairs with new cells that
+# vdiv_array_ECO_REPAIRS names (a change of it alone does not rerun the stage: remove 5_1_eco.odb.sha)
+vdiv_array_ECO_REPAIRS ?= slew setup hold
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl $(ARRAY_STAGES)/rvt.tcl \
-	    $(ARRAY_STAGES)/eco_route.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
+	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl $(ARRAY_STAGES)/eco_route.tcl
 
 $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	@echo "== timing ECO vdiv_array"
 	STAGE_IN=5_route $(call run_array_stage,5_1_eco_extract,$(ARRAY_STAGES)/extract.tcl)
-	$(call run_array_stage,5_1_eco,$(ARRAY_STAGES)/eco.tcl)
+	ECO_REPAIRS="$(vdiv_array_ECO_REPAIRS)" $(call run_array_stage,5_1_eco,$(ARRAY_STAGES)/eco.tcl)
 	$(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_eco_summary.txt
 
@@ -61,7 +63,8 @@ $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 # mended route (vdiv_array_SWAP_IN=5_route swaps on the detailed route itself)
 vdiv_array_SWAP_IN ?= 5_1_mend
 $(ARRAY_OUT)/5_1_swap.odb.sha: $(ARRAY_OUT)/$(vdiv_array_SWAP_IN).odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl $(ARRAY_STAGES)/rvt.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
+	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl
 
 $(ARRAY_OUT)/5_1_swap.odb: $(ARRAY_OUT)/5_1_swap.odb.sha
 	@echo "== Vt swaps vdiv_array"
@@ -71,7 +74,8 @@ $(ARRAY_OUT)/5_1_swap.odb: $(ARRAY_OUT)/5_1_swap.odb.sha
 
 # Finish: fill, final database, DEF, netlist, SPEF of each corner and timing on it
 $(ARRAY_OUT)/6_final.odb.sha: $(ARRAY_OUT)/$(vdiv_array_FINISH_IN).odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/finish.tcl $(ARRAY_STAGES)/grid_vias.tcl $(ARRAY_STAGES)/rvt.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/finish.tcl $(ARRAY_STAGES)/grid_vias.tcl \
+	    $(ARRAY_STAGES)/rvt.tcl
 
 $(ARRAY_OUT)/6_final.odb: $(ARRAY_OUT)/6_final.odb.sha
 	@echo "== finish vdiv_array"
@@ -84,7 +88,8 @@ $(ARRAY_OUT)/6_final.def $(ARRAY_OUT)/6_final.v: $(ARRAY_OUT)/6_final.odb
 # The top's hold swaps (eco.tcl) use the kit's RVT cells, which the tile does not
 ARRAY_RVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 ARRAY_RVT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
-$(ARRAY_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_VIEWS)/vdiv_tile.lef $(ARRAY_RVT_LEF) | $(ARRAY_OUT)/.dirs
+$(ARRAY_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_VIEWS)/vdiv_tile.lef $(ARRAY_RVT_LEF) \
+    | $(ARRAY_OUT)/.dirs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(KIT_LEFS) $(ARRAY_RVT_LEF) $(TILE_VIEWS)/vdiv_tile.lef --reference-dir $(ARRAY_OUT)
 

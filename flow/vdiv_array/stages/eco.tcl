@@ -18,6 +18,7 @@
 
 source $::env(BLOCK_DIR)/stages/backend.tcl
 source $::env(BLOCK_DIR)/stages/rvt.tcl
+source $::env(BLOCK_DIR)/stages/edge_bars.tcl
 set ::clock_tree_built 1
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 load_top_corners_rvt $eco_in
@@ -206,7 +207,8 @@ puts "eco: $hold_swapped cells to RVT on the paths that missed hold by $eco_hold
 set after_swaps [corner_slacks $corners]
 set wns_final [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
 if {$wns_final < $wns_after - 1.0} {
-    error "eco: the RVT swaps took the worst setup slack at SS from [format %.1f $wns_after] to [format %.1f $wns_final] ps"
+    error "eco: the RVT swaps took the worst setup slack at SS from [format %.1f $wns_after] to\
+        [format %.1f $wns_final] ps"
 }
 
 # With ECO_SWAPS_ONLY=1 (make swap-array) the stage ends here as 5_1_swap.odb, which needs no route
@@ -249,20 +251,35 @@ set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -start_incremental
 
+# The repairs to run: ECO_REPAIRS lists any of slew, setup and hold (all three by default). With hold alone, a
+# route whose swaps leave a few hold misses gets a few buffers and few nets to draw again.
+set eco_repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "slew setup hold"}]
+foreach repair $eco_repairs {
+    if {$repair ni {slew setup hold}} {
+        error "eco: unknown repair $repair in ECO_REPAIRS"
+    }
+}
+puts "eco: repairs with new cells: $eco_repairs"
+
 # Slew and capacitance in LVT, then a repeater on each net that repair leaves over the limit (backend.tcl)
-set_dont_use {*_ASAP7_75t_SL}
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use {*_ASAP7_75t_SL}
-add_slew_repeaters eco $out/reports/5_1_eco_slew
-set_place_dont_use
+if {"slew" in $eco_repairs} {
+    set_dont_use {*_ASAP7_75t_SL}
+    repair_design -slew_margin 10 -cap_margin 10
+    unset_dont_use {*_ASAP7_75t_SL}
+    add_slew_repeaters eco $out/reports/5_1_eco_slew
+    set_place_dont_use
+}
 # Setup that the swaps left, with a margin for the new nets, which are timed on the global route's estimate; then
-# hold at every corner
+# hold at every corner, to the target of the hold swaps
 set eco_setup_margin_ps 10
-set eco_hold_margin_ps 8
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes -skip_gate_cloning \
-    -verbose
-repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 5 -max_buffer_percent 5 \
-    -max_passes $timing_repair_passes -verbose
+if {"setup" in $eco_repairs} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $timing_repair_passes -skip_gate_cloning \
+        -verbose
+}
+if {"hold" in $eco_repairs} {
+    repair_timing -hold -hold_margin $eco_hold_target_ps -setup_margin 5 -max_buffer_percent 5 \
+        -max_passes $timing_repair_passes -verbose
+}
 set_place_dont_use
 
 # Legalize the new and resized cells with a free site on each side, every other cell locked
@@ -432,17 +449,23 @@ puts "eco: [llength $neighbours] nets with wires over a new or resized cell are 
 
 # Nets with a marker of the detailed route are drawn again on the guides of the first global route, which they keep
 set marked {}
+set marker_text ""
 if {[file exists $out/reports/${eco_in}_drc.rpt]} {
     set handle [open $out/reports/${eco_in}_drc.rpt]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set marker_text [read $handle]
+    close $handle
+    foreach {match name} [regexp -all -inline {net:(\S+)} $marker_text] {
         lappend marked $name
     }
-    close $handle
 }
 foreach name [lsort -unique $marked] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "eco: no net $name of the detailed route's markers"
+    }
+    if {[$net isSpecial]} {
+        puts "eco: $name, with a marker of the detailed route, is a supply net and keeps its wires"
+        continue
     }
     if {![llength [$net getGuides]]} {
         error "eco: net $name of the detailed route's markers has no guide"
@@ -453,6 +476,26 @@ foreach name [lsort -unique $marked] {
     }
     puts "eco: $name, with a marker of the detailed route, is drawn again"
 }
+# Bars at the markers near a tile edge (edge_bars.tcl), which eco_route.tcl takes out again after the route; the
+# nets with wires under them are drawn again on their own guides too
+set bar_windows [edge_bar_windows $block $marker_text]
+set marked_names [lsort -unique $marked]
+foreach net [nets_in_edge_windows $block $bar_windows $marked_names] {
+    if {![llength [$net getGuides]]} {
+        error "eco: net [$net getName] with a wire at a bar has no guide"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts "eco: [$net getName] has a wire at a bar and is drawn again"
+}
+add_edge_bars $block $bar_windows
+set handle [open $out/reports/5_1_eco_bars.txt w]
+foreach window $bar_windows {
+    puts $handle $window
+}
+close $handle
 set kept 0
 set to_route 0
 set unguided {}

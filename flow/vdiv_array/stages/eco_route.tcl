@@ -5,12 +5,23 @@
 # 875,651 violations at 20% of its first pass (extract.tcl).
 
 source $::env(BLOCK_DIR)/stages/common.tcl
+source $::env(BLOCK_DIR)/stages/edge_bars.tcl
 read_cell_views SS
 read_db $out/5_1_eco_place.odb
+# The M7 bars that eco.tcl put at the route's markers near the tiles' edges
+set bar_windows {}
+set handle [open $out/reports/5_1_eco_bars.txt]
+foreach line [split [string trim [read $handle]] "\n"] {
+    if {$line ne ""} {
+        lappend bar_windows $line
+    }
+}
+close $handle
 
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 detailed_route -output_drc $out/reports/5_1_eco_drc.rpt -output_maze $out/logs/5_1_eco_maze.log \
     -drc_report_iter_step 5 -verbose 1
+remove_edge_bars [ord::get_db_block] $bar_windows
 global_connect
 
 # Count antenna violations and router markers

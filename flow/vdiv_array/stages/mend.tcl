@@ -8,13 +8,11 @@
 # leaves it as it is. The database is read as routed, never after extraction (extract.tcl).
 
 source $::env(BLOCK_DIR)/stages/common.tcl
+source $::env(BLOCK_DIR)/stages/edge_bars.tcl
 read_cell_views SS
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "5_route"}]
 read_db $out/$stage_in.odb
 set block [ord::get_db_block]
-
-# Half width of the bar across a tile edge in um (three M7 tracks on each side)
-set bar_um 0.20
 
 # Nets of the route's markers
 # The router writes no report when it ends clean; its summary must then say so
@@ -54,73 +52,19 @@ foreach name [lsort -unique $names] {
 }
 puts "mend: $markers markers in the route's report, [llength $mended] nets to draw again"
 
-# Windows across the long tile edges at the markers: 0.2 um each side of the edge, 3 um above and below the marker.
-# M7 is barred in them while the router runs.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set tile_edges {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend tile_edges [list [$box xMin] [$box yMin] [$box yMax]] [list [$box xMax] [$box yMin] [$box yMax]]
-}
-set windows {}
-foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    set mx [expr {round(($x0 + $x1) / 2 * $dbu)}]
-    set my [expr {round(($y0 + $y1) / 2 * $dbu)}]
-    foreach edge $tile_edges {
-        lassign $edge ex ey0 ey1
-        if {abs($mx - $ex) > 0.5 * $dbu || $my < $ey0 || $my > $ey1} continue
-        lappend windows [list [expr {$ex - round($bar_um * $dbu)}] [expr {$my - 3 * $dbu}] \
-            [expr {$ex + round($bar_um * $dbu)}] [expr {$my + 3 * $dbu}]]
-    }
-}
-puts "mend: [llength $windows] windows at the tiles' edges"
-
-# Nets with an M7 wire or a V6 cut in a window are drawn again too, on their own guides, so that no kept wire meets
-# the bar
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+# Bars at the markers near a tile edge; the nets with wires under them are drawn again too, on their own guides, so
+# that no kept wire meets a bar
+set windows [edge_bar_windows $block $text]
 set marked_names {}
 foreach net $mended {
     lappend marked_names [$net getName]
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getName] in $marked_names} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    set hit 0
-    while {!$hit && [$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                if {![string match VIA67* [$via getName]]} continue
-            } elseif {[[$path_shape cget -layer] getName] ne "M7"} {
-                continue
-            }
-            foreach window $windows {
-                lassign $window wx0 wy0 wx1 wy1
-                if {[$shape xMax] > $wx0 && [$shape xMin] < $wx1 && [$shape yMax] > $wy0 && [$shape yMin] < $wy1} {
-                    set hit 1
-                    break
-                }
-            }
-            if {$hit} break
-        }
+foreach net [nets_in_edge_windows $block $windows $marked_names] {
+    if {![llength [$net getGuides]]} {
+        error "mend: net [$net getName] with a wire at a bar has no guide"
     }
-    if {$hit} {
-        if {![llength [$net getGuides]]} {
-            error "mend: net [$net getName] with a wire in a window has no guide"
-        }
-        lappend mended $net
-        lappend marked_names [$net getName]
-        puts "mend: [$net getName] has a wire in a window and is drawn again"
-    }
+    lappend mended $net
+    puts "mend: [$net getName] has a wire at a bar and is drawn again"
 }
 
 set lines [list [format "%-22s %d" route_markers $markers] [format "%-22s %d" edge_windows [llength $windows]] \
@@ -139,20 +83,12 @@ if {[llength $mended]} {
         }
     }
 
-    set m7 [[ord::get_db_tech] findLayer M7]
-    set strips {}
-    foreach window $windows {
-        set strip [odb::dbObstruction_create $block $m7 {*}$window]
-        $strip setExceptPGNetsObstruction
-        lappend strips $strip
-    }
+    add_edge_bars $block $windows
 
     set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
     detailed_route -output_drc $out/reports/5_1_mend_drc.rpt -output_maze $out/logs/5_1_mend_maze.log \
         -drc_report_iter_step 5 -verbose 1
-    foreach strip $strips {
-        odb::dbObstruction_destroy $strip
-    }
+    remove_edge_bars $block $windows
     global_connect
     set after 0
     if {[file exists $out/reports/5_1_mend_drc.rpt]} {
