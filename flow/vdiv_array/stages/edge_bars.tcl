@@ -36,12 +36,22 @@ proc edge_bar_windows {block text} {
     return $windows
 }
 
-# Signal nets, other than those named in skip, with an M7 wire or a V6 cut in a window
+# Signal nets, other than those named in skip, with an M7 wire or a V6 cut in a window or within 0.1 um of it
+# Within 0.1 um too: on the fifth top's ECO route a kept net's M7 wire just outside a bar broke M7 spacing to it, and
+# the router, which could not move that net, went from 1 violation after pass 3 to 273 after pass 49.
 proc nets_in_edge_windows {block windows skip} {
     set found {}
     if {![llength $windows]} {
         return $found
     }
+    set margin [expr {round(0.1 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set bloated {}
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        lappend bloated [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+            [expr {$y1 + $margin}]]
+    }
+    set windows $bloated
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     foreach net [$block getNets] {

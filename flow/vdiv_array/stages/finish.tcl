@@ -16,9 +16,15 @@ if {$bent} {
 puts "finish: every grid via stack is one rectangle on M5 and on M6"
 
 # Fill the empty sites, each with the filler of its neighbours' flavour
+# (RVT too, whose views the ECO's hold swaps bring into the database)
 set fillers {}
-foreach vt $place_vts {
-    lappend fillers [kit_cell FILLER $vt] [kit_cell FILLERxp5 $vt]
+set db [ord::get_db]
+foreach vt [concat $place_vts RVT] {
+    foreach name [list [kit_cell FILLER $vt] [kit_cell FILLERxp5 $vt]] {
+        if {[$db findMaster $name] ne "NULL"} {
+            lappend fillers $name
+        }
+    }
 }
 filler_placement $fillers
 check_placement -verbose
