@@ -2,10 +2,10 @@
 
 ARRAY_BACKEND_COMMON = $(vdiv_array_COMMON) $(vdiv_array_SDC) $(ARRAY_STAGES)/backend.tcl flow/lib/corners.tcl \
     $(ARRAY_OUT)/tile_views.sha
-# The top finishes from the ECO's Vt swaps (make swap-array). The ECO with new cells (make eco-array) has not
-# routed clean yet (runs/array-19-eco.rst); vdiv_array_FINISH_IN=5_1_eco finishes from it, and =5_route from the
-# detailed route itself.
-vdiv_array_FINISH_IN ?= 5_1_swap
+# The top finishes from the ECO (make eco-array): Vt swaps for setup and hold, hold buffers, and the route's markers
+# at the tiles' edges drawn again (runs/array-20-fitted-estimate.rst). vdiv_array_FINISH_IN=5_1_swap finishes from
+# the swaps alone, and =5_route from the detailed route itself.
+vdiv_array_FINISH_IN ?= 5_1_eco
 TILE_GDS ?= $(BUILD)/vdiv_tile/6_final.gds
 
 # Clock tree: the top's tree, the tiles' H-tree and the delay that balances them, then setup and hold repair
@@ -46,8 +46,10 @@ $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 	@cat $(ARRAY_OUT)/reports/5_1_mend_summary.txt
 
 # Timing ECO on the extracted wires of the routed database: the Vt swaps, then the repairs with new cells that
-# vdiv_array_ECO_REPAIRS names (a change of it alone does not rerun the stage: remove 5_1_eco.odb.sha)
-vdiv_array_ECO_REPAIRS ?= slew setup hold
+# vdiv_array_ECO_REPAIRS names, hold alone by default: with slew and setup too, the fourth top's ECO put in 517
+# cells and its route did not come clean (runs/array-19-eco.rst). A change of it alone does not rerun the stage:
+# remove 5_1_eco.odb.sha.
+vdiv_array_ECO_REPAIRS ?= hold
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
 	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl $(ARRAY_STAGES)/eco_route.tcl
