@@ -2,10 +2,11 @@
 
 ARRAY_BACKEND_COMMON = $(vdiv_array_COMMON) $(vdiv_array_SDC) $(ARRAY_STAGES)/backend.tcl flow/lib/corners.tcl \
     $(ARRAY_OUT)/tile_views.sha
-# The top finishes from the ECO (make eco-array): Vt swaps for setup and hold, hold buffers, and the route's markers
-# at the tiles' edges drawn again (runs/array-20-fitted-estimate.rst). vdiv_array_FINISH_IN=5_1_swap finishes from
-# the swaps alone, and =5_route from the detailed route itself.
-vdiv_array_FINISH_IN ?= 5_1_eco
+# The top finishes from the Vt swaps (make swap-array) on the ECO (make eco-array): the ECO swaps Vt for setup and
+# hold, adds hold buffers and draws the route's markers at the tiles' edges again; the swaps after it take the paths
+# within 15 ps of missing setup to SLVT (runs/array-20-fitted-estimate.rst). vdiv_array_FINISH_IN=5_1_eco finishes
+# from the ECO, and =5_route from the detailed route itself.
+vdiv_array_FINISH_IN ?= 5_1_swap
 TILE_GDS ?= $(BUILD)/vdiv_tile/6_final.gds
 
 # Clock tree: the top's tree, the tiles' H-tree and the delay that balances them, then setup and hold repair
@@ -61,9 +62,10 @@ $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	$(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_eco_summary.txt
 
-# The ECO's Vt swaps alone, with no new cell and no route (vdiv_array_FINISH_IN=5_1_swap finishes from it), on the
-# mended route (vdiv_array_SWAP_IN=5_route swaps on the detailed route itself)
-vdiv_array_SWAP_IN ?= 5_1_mend
+# The ECO's Vt swaps alone, with no new cell and no route, on the ECO's result (vdiv_array_SWAP_IN=5_1_mend swaps on
+# the mended route, =5_route on the detailed route itself), to a setup target of vdiv_array_SWAP_SETUP_TARGET_PS
+vdiv_array_SWAP_IN ?= 5_1_eco
+vdiv_array_SWAP_SETUP_TARGET_PS ?= 15
 $(ARRAY_OUT)/5_1_swap.odb.sha: $(ARRAY_OUT)/$(vdiv_array_SWAP_IN).odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
 	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl
@@ -71,7 +73,8 @@ $(ARRAY_OUT)/5_1_swap.odb.sha: $(ARRAY_OUT)/$(vdiv_array_SWAP_IN).odb FORCE
 $(ARRAY_OUT)/5_1_swap.odb: $(ARRAY_OUT)/5_1_swap.odb.sha
 	@echo "== Vt swaps vdiv_array"
 	STAGE_IN=$(vdiv_array_SWAP_IN) $(call run_array_stage,5_1_swap_extract,$(ARRAY_STAGES)/extract.tcl)
-	ECO_IN=$(vdiv_array_SWAP_IN) ECO_SWAPS_ONLY=1 $(call run_array_stage,5_1_swap,$(ARRAY_STAGES)/eco.tcl)
+	ECO_IN=$(vdiv_array_SWAP_IN) ECO_SWAPS_ONLY=1 ECO_SETUP_TARGET_PS=$(vdiv_array_SWAP_SETUP_TARGET_PS) \
+	    ECO_SIGNOFF_BUDGETS=1 $(call run_array_stage,5_1_swap,$(ARRAY_STAGES)/eco.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_swap_summary.txt
 
 # Finish: fill, final database, DEF, netlist, SPEF of each corner and timing on it

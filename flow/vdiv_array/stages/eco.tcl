@@ -29,12 +29,25 @@ read_lef -library [kit_cell_lef RVT]
 foreach corner $corners {
     read_spef -corner $corner $out/$eco_in.spef
 }
+# With ECO_SIGNOFF_BUDGETS=1 (the swap stage after the ECO), read the constraints again on the extracted wires, as
+# sign-off reads them: the port budgets count from the register whose clock arrival lies nearest the mean
+# (at_mean_arrival), and chosen before the wires were read it was one whose arrival at SS lay 15 ps earlier than
+# sign-off's choice, which read an input path into a clock gate's enable 11 ps worse than this stage (-3.3 against
+# +7.7 ps at SS on the fifth top's ECO). The ECO itself still times as it did when it built the fifth top.
+if {[info exists ::env(ECO_SIGNOFF_BUDGETS)] && $::env(ECO_SIGNOFF_BUDGETS)} {
+    read_constraints
+    puts "eco: constraints read again on the extracted wires"
+}
 set before [corner_slacks $corners]
 set wns_before [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
 set slew_before [llength [slew_violators $out/reports/5_1_eco_slew_before.txt]]
 puts [join $before "\n"]
 
 set eco_swap_hold_guard_ps 15
+# Setup target of the SLVT swaps at SS, 0 unless ECO_SETUP_TARGET_PS gives one. The swap stage after the ECO
+# (make swap-array) gives 15 ps: sign-off read the fifth top's ECO 11 ps worse than this stage on an input path into
+# a clock gate's enable (-3.3 against +7.7 ps).
+set eco_setup_target_ps [expr {[info exists ::env(ECO_SETUP_TARGET_PS)] ? $::env(ECO_SETUP_TARGET_PS) : 0}]
 set eco_swap_rounds 8
 
 # The SLVT master of an LVT cell, or with flavour R the RVT master of an LVT or SLVT cell, or "" where there is none;
@@ -91,14 +104,15 @@ proc eco_twin_master {name {flavour SL}} {
     return $twin
 }
 
-# Swap the LVT logic cells of the paths that miss setup at SS; returns the number of cells swapped
+# Swap the LVT logic cells of the paths that miss setup at SS by the target; returns the number of cells swapped
 proc eco_swap_setup_paths {guard_ps rounds} {
+    global eco_setup_target_ps
     set total 0
     for {set round 0} {$round < $rounds} {incr round} {
         # Take the pins' names first: reading a pin's hold slack searches again and frees the path objects
         set names {}
-        foreach path [find_timing_paths -corner SS -path_delay max -slack_max 0 -group_path_count 2000 \
-                -endpoint_path_count 1] {
+        foreach path [find_timing_paths -corner SS -path_delay max -slack_max $eco_setup_target_ps \
+                -group_path_count 2000 -endpoint_path_count 1] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue

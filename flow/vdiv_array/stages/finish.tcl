@@ -74,6 +74,9 @@ foreach corner $corners {
 foreach corner $corners {
     read_spef -corner $corner $out/6_final_$corner.spef
 }
+# The constraints again on the extracted wires, so that the port budgets count from the register that sign-off picks
+# (eco.tcl)
+read_constraints
 
 # Report timing and the clock tree at every corner on the extracted wires
 stage_report 6_final
