@@ -324,6 +324,33 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 3 / 4 / 13
      - DRC pass (208 windows); 3 routing markers
      - 3,781 (cells)
+   * - ``array-20-fitted-estimate``, fifth top: estimate fitted to extraction, global route (c663e5c)
+     - top
+     - global route
+     - -20.3
+     - -126.1
+     - +3.7
+     - 3 / 2 / 8
+     - -
+     - -
+   * - ``array-20-fitted-estimate``, sixth top: tie cell a load, second slew repair; route stopped in pass 15
+     - top
+     - global route
+     - -26.0
+     - -170.2
+     - +0.8
+     - 4 / 3 / 12
+     - 118 router violations in pass 15
+     - -
+   * - ``array-20-fitted-estimate``, fifth top with ECO (hold buffers, bars) and swaps to 15 ps (e89957b)
+     - top
+     - GDS, sign-off
+     - +4.8 (sign-off)
+     - 0
+     - +6.3
+     - 3 / 2 / 8
+     - DRC pass (208 windows); 1 routing marker (M4, VSS)
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;
