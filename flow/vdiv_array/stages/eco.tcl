@@ -1,20 +1,23 @@
 # Top timing ECO stage, on the extracted wires of the routed database
 #
-# Setup first, with no new cell: every LVT logic cell on a path that misses setup at SS takes its SLVT twin. In the
-# kit the two views of a cell differ only in the name and in the implant layer of their obstructions (size, pins
-# and every routing-layer shape are the same; eco_twin_master stops the stage otherwise), so the swap moves no cell
-# and no wire. Registers and clock gates keep their flavour: a faster register also shortens the hold paths that
-# start at it, and swapping them gained nothing on the fourth top (-48.5 ps either way). Each cell is swapped only
-# where the hold slack at its output, over every corner, stays at least eco_swap_hold_guard_ps, since the faster
-# cell also shortens the hold paths through it.
+# Setup first, with no new cell: every LVT logic cell on a path that misses setup at SS (by ECO_SETUP_TARGET_PS, 0
+# unless given) takes its SLVT twin. In the kit the views of a cell's flavours differ only in the name and in the
+# implant layer of their obstructions (size, pins and every routing-layer shape are the same; eco_twin_master stops
+# the stage otherwise), so the swap moves no cell and no wire. Registers and clock gates keep their flavour: a faster
+# register also shortens the hold paths that start at it, and swapping them gained nothing on the fourth top
+# (-48.5 ps either way). Each cell is swapped only where the hold slack at its output, over every corner, stays at
+# least eco_swap_hold_guard_ps, since the faster cell also shortens the hold paths through it.
 #
-# Hold next, with no new cell either: every LVT logic cell on a path that misses hold by a few ps takes its slower
-# RVT twin where the setup slack allows. With ECO_SWAPS_ONLY=1 (make swap-array) the stage ends there.
+# Hold next, with no new cell either: every LVT or SLVT cell, and every launching register, on a path that misses
+# hold by a few ps takes its slower RVT twin where the setup slack allows. With ECO_SWAPS_ONLY=1 (make swap-array)
+# the stage ends there.
 #
-# Then the repairs that need new cells, on the same wires: slew and capacitance, the setup that the swaps left,
-# and hold. Only new and resized cells move, and only the nets that they change lose their wires and get guides;
-# every other net keeps its wire and loses its guides, so that the router (eco_route.tcl, a session of its own)
-# draws only the changed nets. The database is never saved after extraction in a session (extract.tcl).
+# Then the repairs with new cells that ECO_REPAIRS names (slew and capacitance, the setup that the swaps left, and
+# hold), on the same wires. Only new and resized cells move, and only the nets that they change lose their wires and
+# get guides, with the nets of the route's markers and, where a marker lies at a tile's edge, the nets under an M7
+# bar there (edge_bars.tcl); every other net keeps its wire and loses its guides, so that the router (eco_route.tcl,
+# a session of its own) draws only those nets. The database is never saved after extraction in a session
+# (extract.tcl).
 
 source $::env(BLOCK_DIR)/stages/backend.tcl
 source $::env(BLOCK_DIR)/stages/rvt.tcl
