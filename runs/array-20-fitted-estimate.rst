@@ -180,6 +180,9 @@ Sign-off on the final (``build/signoff/t5s2``; the build folder holds the same d
                       blocks break
    figures            power 69.75 mW, 990,880 um of wire, 21,184 timed endpoints; 20 checks passed
 
+With the slack row out of ``signoff/pending``, ``signoff run signoff/vdiv_array.toml --only slack`` on the build
+folder (``build/signoff/slack-final``) read ``PASS slack 36 of 36``, setup +4.838 ps and hold +6.334 ps.
+
 Gate simulation (``signoff run ... --only gatesim``, in runs of their own): 24 of 24 on the ECO's result before the
 last swaps (1,985 s, ``build/signoff/gatesim-t5e``), and 24 of 24 on the final (2,137 s, ``build/signoff/gatesim-final``).
 
