@@ -186,6 +186,12 @@ folder (``build/signoff/slack-final``) read ``PASS slack 36 of 36``, setup +4.83
 Gate simulation (``signoff run ... --only gatesim``, in runs of their own): 24 of 24 on the ECO's result before the
 last swaps (1,985 s, ``build/signoff/gatesim-t5e``), and 24 of 24 on the final (2,137 s, ``build/signoff/gatesim-final``).
 
+The mending stage alone (``mend.tcl``, the same bars with no ECO) ran twice on the fourth top's route in a scratch
+folder. The first version barred M7 along the whole length of every tile edge, which put 28 kept wires into the
+bars (28 violations through pass 1); it was stopped. The second, with bars at the markers only, was stopped in its
+first pass so that the fifth top's detailed route could have the memory. It has not run to its end; the ECO's route
+above is where the bars were proven.
+
 A sixth top, stopped at its detailed route
 ------------------------------------------
 
