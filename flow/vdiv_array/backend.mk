@@ -47,18 +47,22 @@ $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 	@cat $(ARRAY_OUT)/reports/5_1_mend_summary.txt
 
 # Timing ECO on the extracted wires of the routed database: the Vt swaps, then the repairs with new cells that
-# vdiv_array_ECO_REPAIRS names, hold alone by default: with slew and setup too, the fourth top's ECO put in 517
-# cells and its route did not come clean (runs/array-19-eco.rst). A change of it alone does not rerun the stage:
-# remove 5_1_eco.odb.sha.
+# vdiv_array_ECO_REPAIRS names (ties, slew, setup and hold), and the nets at sign-off's routing markers listed in a
+# file that ARRAY_ECO_MARKERS names (eco_markers.txt) drawn again. Hold alone by default: with ties and slew too, the
+# fifth top's ECO route stood at 78 violations after 117 minutes, and with setup as well the fourth top's did not
+# come clean either (runs/array-21-slew-eco.rst, runs/array-19-eco.rst). A change of vdiv_array_ECO_REPAIRS alone
+# does not rerun the stage: remove 5_1_eco.odb.sha.
 vdiv_array_ECO_REPAIRS ?= hold
+ARRAY_ECO_MARKERS ?=
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
-	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl $(ARRAY_STAGES)/eco_route.tcl
+	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl $(ARRAY_STAGES)/eco_route.tcl $(ARRAY_ECO_MARKERS)
 
 $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	@echo "== timing ECO vdiv_array"
 	STAGE_IN=5_route $(call run_array_stage,5_1_eco_extract,$(ARRAY_STAGES)/extract.tcl)
-	ECO_REPAIRS="$(vdiv_array_ECO_REPAIRS)" $(call run_array_stage,5_1_eco,$(ARRAY_STAGES)/eco.tcl)
+	ECO_REPAIRS="$(vdiv_array_ECO_REPAIRS)" ECO_MARKERS="$(ARRAY_ECO_MARKERS)" \
+	    $(call run_array_stage,5_1_eco,$(ARRAY_STAGES)/eco.tcl)
 	$(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_eco_summary.txt
 

@@ -268,15 +268,26 @@ set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -start_incremental
 
-# The repairs to run: ECO_REPAIRS lists any of slew, setup and hold (all three by default). With hold alone, a
-# route whose swaps leave a few hold misses gets a few buffers and few nets to draw again.
+# The repairs to run: ECO_REPAIRS lists any of ties, slew, setup and hold (the last three by default). With hold
+# alone, a route whose swaps leave a few hold misses gets a few buffers and few nets to draw again.
 set eco_repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "slew setup hold"}]
 foreach repair $eco_repairs {
-    if {$repair ni {slew setup hold}} {
+    if {$repair ni {ties slew setup hold}} {
         error "eco: unknown repair $repair in ECO_REPAIRS"
     }
 }
 puts "eco: repairs with new cells: $eco_repairs"
+
+# Give every load of a constant a tie cell of its own beside it
+# Synthesis maps every constant to one tie cell of each kind (hilomap -singleton). On the fifth top the TIEHI net ran
+# from the reset synchronizers at the die's south-west corner to a slew repeater 180 um north and back, and read
+# 579 ps of slew at SS.
+if {"ties" in $eco_repairs} {
+    foreach {cell port} {TIEHIx1 H TIELOx1 L} {
+        set lib_cell [lindex [get_lib_cells [kit_cell $cell LVT]] 0]
+        repair_tie_fanout -separation 1 [get_name [get_property $lib_cell library]]/[get_name $lib_cell]/$port
+    }
+}
 
 # Slew and capacitance in LVT, then a repeater on each net that repair leaves over the limit (backend.tcl)
 if {"slew" in $eco_repairs} {
@@ -511,6 +522,29 @@ add_edge_bars $block $bar_windows
 set handle [open $out/reports/5_1_eco_bars.txt w]
 foreach window $bar_windows {
     puts $handle $window
+}
+close $handle
+
+# Keep-outs at sign-off's routing markers that ECO_MARKERS lists (edge_bars.tcl), with their nets drawn again
+set keepouts {}
+if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
+    set keepouts [marker_keepouts $block $::env(ECO_MARKERS)]
+}
+foreach keepout $keepouts {
+    set net [$block findNet [lindex $keepout end]]
+    if {![llength [$net getGuides]]} {
+        error "eco: net [$net getName] at a keep-out has no guide"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts "eco: [$net getName] at a sign-off marker is drawn again"
+}
+add_keepouts $block $keepouts
+set handle [open $out/reports/5_1_eco_keepouts.txt w]
+foreach keepout $keepouts {
+    puts $handle $keepout
 }
 close $handle
 set kept 0

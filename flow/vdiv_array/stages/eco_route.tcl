@@ -17,11 +17,21 @@ foreach line [split [string trim [read $handle]] "\n"] {
     }
 }
 close $handle
+# The keep-outs at sign-off's markers
+set keepouts {}
+set handle [open $out/reports/5_1_eco_keepouts.txt]
+foreach line [split [string trim [read $handle]] "\n"] {
+    if {$line ne ""} {
+        lappend keepouts $line
+    }
+}
+close $handle
 
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 detailed_route -output_drc $out/reports/5_1_eco_drc.rpt -output_maze $out/logs/5_1_eco_maze.log \
     -drc_report_iter_step 5 -verbose 1
 remove_edge_bars [ord::get_db_block] $bar_windows
+remove_keepouts [ord::get_db_block] $keepouts
 global_connect
 
 # Count antenna violations and router markers

@@ -120,3 +120,84 @@ proc remove_edge_bars {block windows} {
     }
     puts "bars: $removed M7 bars taken out"
 }
+
+# Keep-outs at sign-off's routing markers
+#
+# Sign-off's routing check reads a few corner spacings between a signal wire and a supply shape that the detailed
+# router does not count (an M4 corner against VSS on the fourth and fifth tops). The ECO draws the signal net of each
+# marker listed in ECO_MARKERS again around an obstruction on the marker's layer, 0.1 um each side of its point, and
+# eco_route.tcl takes the obstruction out after the route. A line reads as sign-off writes it:
+# "Corner Spacing/M4: VSS and _02855_ at 83.409 17.310 um".
+
+set keepout_half_um 0.10
+
+# Keep-outs {layer x0 y0 x1 y1 net} in DBU, one for each signal net of each marker in the file
+proc marker_keepouts {block path} {
+    global keepout_half_um
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set half [expr {round($keepout_half_um * $dbu)}]
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set keepouts {}
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} continue
+        if {![regexp {^[^/]+/(\S+): (\S+) and (\S+) at ([-0-9.]+) ([-0-9.]+) um$} $line -> layer first second x y]} {
+            error "keepouts: unparsed marker line: $line"
+        }
+        if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+            error "keepouts: no layer $layer in: $line"
+        }
+        set signals 0
+        foreach name [list $first $second] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                puts "keepouts: no net $name here, marker left out: $line"
+                continue
+            }
+            if {[$net isSpecial]} continue
+            incr signals
+            set mx [expr {round($x * $dbu)}]
+            set my [expr {round($y * $dbu)}]
+            lappend keepouts [list $layer [expr {$mx - $half}] [expr {$my - $half}] [expr {$mx + $half}] \
+                [expr {$my + $half}] $name]
+        }
+        if {!$signals} {
+            puts "keepouts: no signal net of this layout in: $line"
+        }
+    }
+    return $keepouts
+}
+
+# Put the keep-outs in; they obstruct signal nets only
+proc add_keepouts {block keepouts} {
+    foreach keepout $keepouts {
+        lassign $keepout layer x0 y0 x1 y1
+        set obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+        $obstruction setExceptPGNetsObstruction
+    }
+    puts "keepouts: [llength $keepouts] put in"
+}
+
+# Take out the obstructions with exactly these layers and boxes, and stop if one is missing
+proc remove_keepouts {block keepouts} {
+    set removed 0
+    foreach keepout $keepouts {
+        lassign $keepout layer x0 y0 x1 y1
+        set found 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] ne $layer} continue
+            if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $x0 $y0 $x1 $y1]} continue
+            odb::dbObstruction_destroy $obstruction
+            set found 1
+            incr removed
+            break
+        }
+        if {!$found} {
+            error "keepouts: no $layer keep-out at $x0 $y0 $x1 $y1"
+        }
+    }
+    puts "keepouts: $removed taken out"
+}
