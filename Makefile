@@ -168,13 +168,15 @@ $$($(2)_OUT)/6_final.gds: $$($(2)_OUT)/6_final.def $$($(2)_OUT)/klayout.lyt
 # Each corner is written in an openroad session of its own, since with several corners loaded the
 # fast view takes the slow corner's delays.
 $$($(2)_OUT)/views/$(2).lef.sha: $$($(2)_OUT)/6_final.odb FORCE
-	@$(STAMP) $$@ $$< $$($(2)_COMMON) $$($(2)_SDC) flow/scripts/abstract.tcl
+	@$(STAMP) $$@ $$< $$($(2)_COMMON) $$($(2)_SDC) flow/scripts/abstract.tcl flow/scripts/view_tables.py
 
 $$($(2)_OUT)/views/$(2).lef: $$($(2)_OUT)/views/$(2).lef.sha
 	@echo "== abstract views $(2)"
 	for corner in SS TT FF; do \
 	    CORNER=$$$$corner STAGE_IN=6_final $$($(2)_OR) -log $$($(2)_OUT)/logs/abstract_$$$$corner.log \
 	        flow/scripts/abstract.tcl >/dev/null; \
+	    $(PYTHON_EXE) flow/scripts/view_tables.py --arcs $$($(2)_OUT)/views/$(2)_$$$$corner.arcs.lib \
+	        --tables $$($(2)_OUT)/views/$(2)_$$$$corner.tables --out $$($(2)_OUT)/views/$(2)_$$$$corner.lib; \
 	done
 	ls -l $$($(2)_OUT)/views
 

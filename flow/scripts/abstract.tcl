@@ -3,9 +3,10 @@
 source $::env(FLOW_DIR)/lib/stages.tcl
 set corner $::env(CORNER)
 
-# Read the constraints without driving cells and derates: write_timing_model would count both into
-# every arc, and the parent applies its own derate to the model's arcs. With the tree built, the clock is
-# propagated, so that every arc includes the clock's insertion delay.
+# Read the constraints without driving cells and derates: write_timing_model would count a driving cell into
+# every arc, and the parent applies its own derate to the model's delay arcs. The check margins below take the
+# derates on again. With the tree built, the clock is propagated, so that every arc includes the clock's insertion
+# delay.
 set ::env(SDC_VIEWS) 1
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN) $corner
@@ -22,9 +23,124 @@ if {[info exists ::env(ABSTRACT_PARASITICS)] && $::env(ABSTRACT_PARASITICS) eq "
     read_spef $out/$::env(STAGE_IN)_$corner.spef
 }
 
-# Timing model of this corner
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-puts "abstract: wrote $views/${design}_$corner.lib"
+# Timing model of this corner, whose arcs flow/scripts/view_tables.py then fills with the tables below
+set arcs $views/${design}_$corner.arcs.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $arcs
+puts "abstract: wrote $arcs"
+
+# Slews at the parent's pins in ps, the clock pin's and the data pins'
+# The final top gives its tile clock pins 22 to 45 ps and its data pins up to 454 ps, from FF to SS. A margin moves by
+# about 0.1 ps a ps of data slew and 0.2 ps a ps of clock slew, so no scalar taken at an ideal slew fits.
+set clock_slews {10 25 40 60}
+set data_slews {5 20 40 80 160 320 640}
+set data_inputs [all_inputs -no_clocks]
+set clock_ports [lmap port [all_inputs] {expr {$port in $data_inputs ? [continue] : $port}}]
+set tables $views/${design}_$corner.tables
+set handle [open $tables w]
+puts $handle "# kind\tport\tedge\tside\tclock_slew\tdata_slew\tps"
+
+proc ps {time} {
+    return [sta::time_sta_ui $time]
+}
+
+# Record the least and the greatest load of each input
+# write_timing_model gives the greatest alone, which delayed the parent's early paths into a pin (10 ps at
+# in_valid of tile 7, a pin on a long wire at SS).
+foreach port [all_inputs] {
+    set net [get_nets [get_full_name $port]]
+    foreach side {min max} {
+        set load [sta::capacitance_sta_ui [sta::Net_capacitance $net [sta::cmd_scene] $side]]
+        puts $handle [join [list load [get_full_name $port] - $side - - [format %.5f $load]] \t]
+    }
+}
+
+# Record the earliest and latest arrival at each clocked output, underated, since the parent derates the whole arc
+# write_timing_model gives both the latest arrival, which made every hold check on an output too late by the spread
+# between the two (29 ps at scan_out[3] at SS).
+set reference_slew 0
+foreach clock_slew [concat $reference_slew $clock_slews] {
+    set_input_transition $clock_slew $clock_ports
+    foreach port [all_outputs] {
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                foreach path [find_timing_paths -${edge}_to $port -path_delay $side -endpoint_path_count 10] {
+                    if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} continue
+                    puts $handle [join [list output [get_full_name $port] $edge $side $clock_slew - \
+                        [format %.5f [ps [$path data_arrival_time]]]] \t]
+                    break
+                }
+            }
+        }
+    }
+}
+puts "abstract: clocked outputs at [llength $clock_slews] clock slews"
+
+# Record the earliest and latest delay from an input straight to an output, underated, at each data slew
+set_input_transition $reference_slew $clock_ports
+foreach data_slew [concat $reference_slew $data_slews] {
+    set_input_transition $data_slew $data_inputs
+    foreach port [all_outputs] {
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                set starts {}
+                foreach path [find_timing_paths -${edge}_to $port -path_delay $side -endpoint_path_count 10] {
+                    set start [get_full_name [get_property $path startpoint]]
+                    if {![llength [get_ports -quiet $start]] || $start in $starts} continue
+                    lappend starts $start
+                    set delay [expr {[ps [$path data_arrival_time]] - [ps [[[$path path] start_path] arrival]]}]
+                    puts $handle [join [list through $start>[get_full_name $port] $edge $side - $data_slew \
+                        [format %.5f $delay]] \t]
+                }
+            }
+        }
+    }
+}
+puts "abstract: paths through at [llength $data_slews] data slews"
+
+# Check margins with the parent's derates
+# The parent derates the model's delay arcs but no check arc, so each margin carries the derates of the paths inside
+# it: late data and early clock for setup, early data and late clock for hold. The parent's SDC sets 5% early and late,
+# which sign-off requires of every level.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+proc check_margins {port edge} {
+    set margins {setup "" hold ""}
+    foreach path [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+        if {[$path is_output_delay] || [$path is_unconstrained]} continue
+        set data [expr {[ps [$path data_arrival_time]] - [ps [[[$path path] start_path] arrival]]}]
+        set clock [ps [$path target_clk_delay]]
+        if {[$path min_max] eq "max"} {
+            set side setup
+            set margin [expr {$data - $clock + [ps [$path margin]]}]
+        } else {
+            set side hold
+            set margin [expr {$clock - $data + [ps [$path margin]]}]
+        }
+        if {[dict get $margins $side] eq "" || $margin > [dict get $margins $side]} {
+            dict set margins $side $margin
+        }
+    }
+    return $margins
+}
+set start [clock seconds]
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach data_slew $data_slews {
+        set_input_transition $data_slew $data_inputs
+        foreach port $data_inputs {
+            foreach edge {rise fall} {
+                dict for {side margin} [check_margins $port $edge] {
+                    if {$margin eq ""} continue
+                    puts $handle [join [list check [get_full_name $port] $edge $side $clock_slew $data_slew \
+                        [format %.5f $margin]] \t]
+                }
+            }
+        }
+        puts "abstract: check margins at clock slew $clock_slew ps, data slew $data_slew ps, [expr {[clock seconds] - $start}] s"
+    }
+}
+close $handle
+puts "abstract: wrote $tables"
 
 # LEF and pin order, once
 if {$corner eq "SS"} {
