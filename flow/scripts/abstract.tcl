@@ -97,15 +97,11 @@ foreach data_slew [concat $reference_slew $data_slews] {
 }
 puts "abstract: paths through at [llength $data_slews] data slews"
 
-# Check margins with the parent's derates
-# The parent derates the model's delay arcs but no check arc, so each margin carries the derates of the paths inside
-# it: late data and early clock for setup, early data and late clock for hold. The parent's SDC sets 5% early and late,
-# which sign-off requires of every level.
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# Take the worst margin of a port and edge, over the few worst paths of each group
+# A pass-through output is in the clock's group too, and was the one worst path of scan_en_in at TT.
 proc check_margins {port edge} {
     set margins {setup "" hold ""}
-    foreach path [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 5 -endpoint_path_count 1] {
         if {[$path is_output_delay] || [$path is_unconstrained]} continue
         set data [expr {[ps [$path data_arrival_time]] - [ps [[[$path path] start_path] arrival]]}]
         set clock [ps [$path target_clk_delay]]
@@ -122,6 +118,25 @@ proc check_margins {port edge} {
     }
     return $margins
 }
+
+# Record the margins as write_timing_model takes them, underated at ideal slews, for view_tables.py to compare
+set_input_transition $reference_slew [concat $clock_ports $data_inputs]
+foreach port $data_inputs {
+    foreach edge {rise fall} {
+        dict for {side margin} [check_margins $port $edge] {
+            if {$margin eq ""} continue
+            puts $handle [join [list underated [get_full_name $port] $edge $side $reference_slew $reference_slew \
+                [format %.5f $margin]] \t]
+        }
+    }
+}
+
+# Check margins with the parent's derates
+# The parent derates the model's delay arcs but no check arc, so each margin carries the derates of the paths inside
+# it: late data and early clock for setup, early data and late clock for hold. The parent's SDC sets 5% early and late,
+# which sign-off requires of every level.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 set start [clock seconds]
 foreach clock_slew $clock_slews {
     set_input_transition $clock_slew $clock_ports

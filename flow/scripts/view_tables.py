@@ -5,7 +5,9 @@
 
 Check arcs become tables over the clock pin's and the data pin's slew, with the derates of the paths inside. Each
 clocked output and each path straight through gets an early and a late arc, over the slew at its related pin and
-the load. The load axis is write_timing_model's own, taken relative to its latest arrival.
+the load. The load axis is write_timing_model's own, taken relative to its latest arrival. Each input's capacitance
+gets its range. The check margins that abstract.tcl took underated at ideal slews must equal write_timing_model's
+own, or the view is not written.
 """
 
 import argparse
@@ -16,6 +18,7 @@ import sys
 CHECK_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
 DELAY_TABLES = ("cell_rise", "cell_fall")
 NUMBER = "{:.5f}".format
+TOLERANCE_PS = 0.01
 
 
 def read_tables(path):
@@ -23,6 +26,7 @@ def read_tables(path):
     outputs = collections.defaultdict(dict)
     through = collections.defaultdict(dict)
     loads = collections.defaultdict(dict)
+    underated = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if line.startswith("#") or not line.strip():
@@ -35,6 +39,8 @@ def read_tables(path):
                 checks[port, edge, side][float(clock_slew), float(data_slew)] = float(value)
             elif kind == "output":
                 outputs[port, edge, side][float(clock_slew)] = float(value)
+            elif kind == "underated":
+                underated[port, edge, side] = float(value)
             elif kind == "load":
                 loads[port][side] = float(value)
             elif kind == "through":
@@ -42,7 +48,7 @@ def read_tables(path):
                 through[source, sink, edge, side][float(data_slew)] = float(value)
             else:
                 sys.exit(f"{path}:{number}: unknown kind {kind}")
-    return checks, outputs, through, loads
+    return checks, outputs, through, loads, underated
 
 
 def axis(values):
@@ -55,7 +61,7 @@ def numbers(text):
 
 class View:
     def __init__(self, tables, reference_slew):
-        self.checks, self.outputs, self.through, self.loads = tables
+        self.checks, self.outputs, self.through, self.loads, self.underated = tables
         self.reference_slew = reference_slew
         self.clock_slews = sorted({clock for table in self.checks.values() for clock, _ in table})
         self.data_slews = sorted({data for table in self.checks.values() for _, data in table})
@@ -92,6 +98,7 @@ class View:
         for edge in ("rise", "fall"):
             if not any(f"{edge}_constraint(" in line for line in lines):
                 continue
+            self.compare(pin, edge, CHECK_TYPES[kind], lines)
             table = self.checks.get((pin, edge, CHECK_TYPES[kind]))
             if table is None:
                 sys.exit(f"view_tables: no {CHECK_TYPES[kind]} margins measured for {pin} {edge}")
@@ -136,6 +143,18 @@ class View:
             result.append(f"{indent}}}")
         self.counts[f"{prefix} arcs"] += 2
         return result
+
+    def compare(self, pin, edge, side, lines):
+        """Stop unless the margin measured underated at ideal slews is write_timing_model's own."""
+        text = "\n".join(lines)
+        match = re.search(edge + r'_constraint\(scalar\) \{\s*values\("([^"]+)"\)', text)
+        if match is None:
+            sys.exit(f"view_tables: {pin} {edge} {side} is no scalar in write_timing_model's Liberty")
+        theirs = float(match.group(1))
+        ours = self.underated.get((pin, edge, side))
+        if ours is None or abs(ours - theirs) > TOLERANCE_PS:
+            sys.exit(f"view_tables: {pin} {edge} {side} margin {ours} ps, write_timing_model {theirs} ps")
+        self.counts["margins equal to write_timing_model's"] += 1
 
     def capacitances(self, line, load):
         """The pin's load at both ends of its range, which OpenSTA gives early and late paths."""
