@@ -351,6 +351,24 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 3 / 2 / 8
      - DRC pass (208 windows); 1 routing marker (M4, VSS)
      - -
+   * - ``array-21-slew-eco-and-views``, fifth top: ECO with ties, slew and hold; route not clean
+     - top
+     - ECO route
+     - +7.7
+     - 0
+     - +6.0
+     - -
+     - 78 router violations after 117 min
+     - -
+   * - ``array-21-slew-eco-and-views``, fifth top's final with derated, slew-indexed tile views
+     - top
+     - sign-off slack
+     - +4.8 (sign-off)
+     - 0
+     - +6.3
+     - 3 / 2 / 8
+     - -
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;
