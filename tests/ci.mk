@@ -27,12 +27,16 @@ ci-physical:
 	$(SIGNOFF) run signoff/vdiv_array.toml -j $(THREADS) -D array_out=$(CI_ARRAY_OUT) -D tile_out=$(CI_TILE_OUT) \
 	    --early $(CI_ARRAY_OUT)/3_place.odb --out $(BUILD)/signoff-early-array-ci
 
-$(CI_TILE_OUT)/views/vdiv_tile.lef: $(BUILD)/vdiv_tile/3_1_gpl.odb
+$(CI_TILE_OUT)/views/vdiv_tile.lef: $(BUILD)/vdiv_tile/3_1_gpl.odb flow/scripts/abstract.tcl flow/scripts/view_tables.py
 	@echo "== early views vdiv_tile"
 	mkdir -p $(CI_TILE_OUT)/views
 	for corner in SS TT FF; do \
 	    CORNER=$$corner STAGE_IN=3_1_gpl VIEWS_DIR=$(CI_TILE_OUT)/views ABSTRACT_PARASITICS=placement \
-	        $(vdiv_tile_OR) -log $(BUILD)/vdiv_tile/logs/abstract_ci_$$corner.log flow/scripts/abstract.tcl >/dev/null; \
+	        $(vdiv_tile_OR) -log $(BUILD)/vdiv_tile/logs/abstract_ci_$$corner.log flow/scripts/abstract.tcl >/dev/null \
+	        || { tail -20 $(BUILD)/vdiv_tile/logs/abstract_ci_$$corner.log; exit 1; }; \
+	    $(PYTHON_EXE) flow/scripts/view_tables.py --arcs $(CI_TILE_OUT)/views/vdiv_tile_$$corner.arcs.lib \
+	        --tables $(CI_TILE_OUT)/views/vdiv_tile_$$corner.tables --out $(CI_TILE_OUT)/views/vdiv_tile_$$corner.lib \
+	        || exit 1; \
 	done
 
 # Sign-off's function checks on the RTL
