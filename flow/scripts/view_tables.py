@@ -6,8 +6,8 @@
 Check arcs become tables over the clock pin's and the data pin's slew, with the derates of the paths inside. Each
 clocked output and each path straight through gets an early and a late arc, over the slew at its related pin and
 the load. The load axis is write_timing_model's own, taken relative to its latest arrival. Each input's capacitance
-gets its range. The check margins that abstract.tcl took underated at ideal slews must equal write_timing_model's
-own, or the view is not written.
+gets its range, and each output a load limit. The check margins that abstract.tcl took underated at ideal slews
+must equal write_timing_model's own, or the view is not written.
 """
 
 import argparse
@@ -19,6 +19,13 @@ CHECK_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
 DELAY_TABLES = ("cell_rise", "cell_fall")
 NUMBER = "{:.5f}".format
 TOLERANCE_PS = 0.01
+
+# Load limit on every output, in fF
+# The output arcs time the block's driver into the load at the pin and leave out the resistance of the block's own
+# wire from driver to pin (about 575 ohm at out_data[34] of the tile). Flat timing of the fifth top read 12.3 ps
+# between the two at FF on tile outputs that drove about 35 fF of top wire unbuffered. With this limit the parent's
+# repair buffers such a net near the pin, which keeps that error to about 7 ps at FF, from the same figures.
+OUTPUT_MAX_CAPACITANCE_FF = 20.0
 
 
 def read_tables(path):
@@ -60,7 +67,8 @@ def numbers(text):
 
 
 class View:
-    def __init__(self, tables, reference_slew):
+    def __init__(self, tables, reference_slew, output_max_capacitance):
+        self.output_max_capacitance = output_max_capacitance
         self.checks, self.outputs, self.through, self.loads, self.underated = tables
         self.reference_slew = reference_slew
         self.clock_slews = sorted({clock for table in self.checks.values() for clock, _ in table})
@@ -186,6 +194,7 @@ class View:
         pin = None
         index = 0
         template_at = None
+        load_unit_ff = False
         while index < len(lines):
             line = lines[index]
             match = re.match(r'\s*pin\("([^"]+)"\)', line)
@@ -193,6 +202,16 @@ class View:
                 pin = match.group(1)
             elif re.match(r"\s*bus\(", line):
                 pin = None
+            if re.match(r"\s*capacitive_load_unit\s*\(1,\s*fF\);", line):
+                load_unit_ff = True
+            if pin is not None and re.match(r"\s*direction : output;", line):
+                if not load_unit_ff:
+                    sys.exit("view_tables: no capacitive_load_unit (1,fF) ahead of the first output pin")
+                indent = line[: len(line) - len(line.lstrip())]
+                result += [line, f"{indent}max_capacitance : {NUMBER(self.output_max_capacitance)};"]
+                self.counts["output load limits"] += 1
+                index += 1
+                continue
             if pin in self.loads and re.match(r"\s*capacitance : ", line):
                 result += self.capacitances(line, self.loads[pin])
                 index += 1
@@ -248,8 +267,10 @@ def main():
     parser.add_argument("--out", required=True, help="the view's Liberty")
     parser.add_argument("--reference-slew", type=float, default=0.0,
                         help="slew in ps at which write_timing_model timed the block")
+    parser.add_argument("--output-max-capacitance", type=float, default=OUTPUT_MAX_CAPACITANCE_FF,
+                        help="load limit of every output in fF")
     options = parser.parse_args()
-    view = View(read_tables(options.tables), options.reference_slew)
+    view = View(read_tables(options.tables), options.reference_slew, options.output_max_capacitance)
     with open(options.arcs) as handle:
         text = view.rewrite(handle.read())
     with open(options.out, "w") as handle:
