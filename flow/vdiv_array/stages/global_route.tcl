@@ -112,8 +112,10 @@ puts [join [concat [corner_slacks $corners] [clock_balance_lines]] "\n"]
 # Repair slew and capacitance on the routed wires in LVT, with a margin for the detailed route
 # The fourth top's detailed route left 466 pins over the slew limit at SS, up to 0.687 ns, most of them scan nets from
 # an operand register's QN that went round the south band; its global route, at a margin of 10%, read far fewer.
+# The fifth top, at a margin of 20%, still left 136 pins over the limit at SS after the detailed route, in the same
+# band, where the routed band had no room for repair cells; the margin is now 30%.
 set_dont_use {*_ASAP7_75t_SL}
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 unset_dont_use {*_ASAP7_75t_SL}
 set_place_dont_use
 

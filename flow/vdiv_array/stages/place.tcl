@@ -7,6 +7,15 @@ estimate_parasitics -placement
 # Buffer every port, then repair slew, capacitance, fanout and long wires in LVT
 set_dont_use {*_ASAP7_75t_SL}
 buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2 LVT]
+
+# Give every load of a constant a tie cell of its own beside it
+# Synthesis maps every constant to one tie cell of each kind (hilomap -singleton). On the fifth top the TIEHI net ran
+# from the die's south-west corner to a slew repeater 180 um north and back, and read 579 ps of slew at SS after the
+# route, where no repair cell found room.
+foreach {cell port} {TIEHIx1 H TIELOx1 L} {
+    set lib_cell [lindex [get_lib_cells [kit_cell $cell LVT]] 0]
+    repair_tie_fanout -separation 1 [get_name [get_property $lib_cell library]]/[get_name $lib_cell]/$port
+}
 repair_design
 
 # Repair setup with SLVT allowed
