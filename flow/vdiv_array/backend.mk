@@ -2,10 +2,11 @@
 
 ARRAY_BACKEND_COMMON = $(vdiv_array_COMMON) $(vdiv_array_SDC) $(ARRAY_STAGES)/backend.tcl flow/lib/corners.tcl \
     $(ARRAY_OUT)/tile_views.sha
-# The top finishes from the Vt swaps (make swap-array) on the ECO (make eco-array): the ECO swaps Vt for setup and
-# hold, adds hold buffers and draws the route's markers at the tiles' edges again; the swaps after it take the paths
-# within 15 ps of missing setup to SLVT (runs/array-20-fitted-estimate.rst). vdiv_array_FINISH_IN=5_1_eco finishes
-# from the ECO, and =5_route from the detailed route itself.
+# The top finishes from the Vt swaps (make swap-array) on the mended ECO route: the ECO (make eco-array) swaps Vt for
+# setup and hold, adds hold buffers and draws the route's markers at the tiles' edges again; the mending (make
+# mend-array) draws the nets of the ECO route's own markers again; the swaps after it take the paths within 15 ps of
+# missing setup to SLVT (runs/array-20-fitted-estimate.rst). vdiv_array_FINISH_IN=5_1_eco finishes from the ECO, and
+# =5_route from the detailed route itself.
 vdiv_array_FINISH_IN ?= 5_1_swap
 TILE_GDS ?= $(BUILD)/vdiv_tile/6_final.gds
 
@@ -37,13 +38,17 @@ $(ARRAY_OUT)/5_route.odb: $(ARRAY_OUT)/5_route.odb.sha
 	$(call run_array_stage,5_route,$(ARRAY_STAGES)/route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_route_summary.txt
 
-# The nets of the detailed route's last markers drawn again, with M7 barred along the tiles' long edges
-$(ARRAY_OUT)/5_1_mend.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/mend.tcl $(ARRAY_STAGES)/edge_bars.tcl
+# The nets of the last markers of a route drawn again, with M7 barred along the tiles' long edges: by default those
+# of the ECO's route, whose kept nets take their guides from the detailed route's database. The seventh top's ECO
+# route ended with 15 markers in one spot of the spine (runs/array-22-seventh-top.rst).
+vdiv_array_MEND_IN ?= 5_1_eco
+$(ARRAY_OUT)/5_1_mend.odb.sha: $(ARRAY_OUT)/$(vdiv_array_MEND_IN).odb $(ARRAY_OUT)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(ARRAY_OUT)/5_route.odb $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/mend.tcl \
+	    $(ARRAY_STAGES)/edge_bars.tcl
 
 $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 	@echo "== route mending vdiv_array"
-	$(call run_array_stage,5_1_mend,$(ARRAY_STAGES)/mend.tcl)
+	STAGE_IN=$(vdiv_array_MEND_IN) GUIDES_FROM=5_route $(call run_array_stage,5_1_mend,$(ARRAY_STAGES)/mend.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_mend_summary.txt
 
 # Timing ECO on the extracted wires of the routed database: the Vt swaps, then the repairs with new cells that
@@ -66,9 +71,9 @@ $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	$(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_eco_summary.txt
 
-# The ECO's Vt swaps alone, with no new cell and no route, on the ECO's result (vdiv_array_SWAP_IN=5_1_mend swaps on
-# the mended route, =5_route on the detailed route itself), to a setup target of vdiv_array_SWAP_SETUP_TARGET_PS
-vdiv_array_SWAP_IN ?= 5_1_eco
+# The ECO's Vt swaps alone, with no new cell and no route, on the mended ECO route (vdiv_array_SWAP_IN=5_1_eco swaps
+# on the ECO's own route, =5_route on the detailed route itself), to a setup target of vdiv_array_SWAP_SETUP_TARGET_PS
+vdiv_array_SWAP_IN ?= 5_1_mend
 vdiv_array_SWAP_SETUP_TARGET_PS ?= 15
 $(ARRAY_OUT)/5_1_swap.odb.sha: $(ARRAY_OUT)/$(vdiv_array_SWAP_IN).odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
@@ -112,12 +117,14 @@ $(ARRAY_OUT)/6_final.gds: $(ARRAY_OUT)/6_final.def $(ARRAY_OUT)/klayout.lyt $(TI
 	@grep -E 'ERROR|WARNING' $(ARRAY_OUT)/logs/6_gds.log || true
 	@ls -l $@
 
-.PHONY: cts-array global-route-array route-array eco-array swap-array finish-array clock-tree-array signoff-array picture-array
+.PHONY: cts-array global-route-array route-array eco-array mend-array swap-array finish-array clock-tree-array
+.PHONY: signoff-array picture-array
 .PHONY: fit-rc-array
 cts-array: $(ARRAY_OUT)/4_cts.odb
 global-route-array: $(ARRAY_OUT)/5_1_grt.odb
 route-array: $(ARRAY_OUT)/5_route.odb
 eco-array: $(ARRAY_OUT)/5_1_eco.odb
+mend-array: $(ARRAY_OUT)/5_1_mend.odb
 swap-array: $(ARRAY_OUT)/5_1_swap.odb
 finish-array: $(ARRAY_OUT)/6_final.odb $(ARRAY_OUT)/6_final.gds
 

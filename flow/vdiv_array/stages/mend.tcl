@@ -35,6 +35,40 @@ set names {}
 foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend names $name
 }
+# A database routed by the ECO holds guides only on the nets that the ECO changed. A marker net without guides takes
+# those of the first global route from the detailed route's database (GUIDES_FROM, 5_route by default), since the
+# router cannot draw a net without guides.
+set guide_source NULL
+proc copy_guides {net} {
+    global guide_source out
+    if {$guide_source eq "NULL"} {
+        set from [expr {[info exists ::env(GUIDES_FROM)] ? $::env(GUIDES_FROM) : "5_route"}]
+        set guide_source [odb::dbDatabase_create]
+        if {[catch {odb::read_db $guide_source $out/$from.odb} message]} {
+            error "mend: cannot read $out/$from.odb for guides: $message"
+        }
+        puts "mend: guides from $out/$from.odb"
+    }
+    set tech [[ord::get_db] getTech]
+    set source [[[$guide_source getChip] getBlock] findNet [$net getName]]
+    if {$source eq "NULL"} {
+        error "mend: no net [$net getName] in the guides' database"
+    }
+    set count 0
+    foreach guide [$source getGuides] {
+        set layer [$tech findLayer [[$guide getLayer] getName]]
+        set via_layer [$guide getViaLayer]
+        if {$via_layer ne "NULL"} {
+            set via_layer [$tech findLayer [$via_layer getName]]
+        }
+        set copy [odb::dbGuide_create $net $layer $via_layer [$guide getBox] [$guide isCongested]]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        $copy setIsJumper [$guide isJumper]
+        incr count
+    }
+    puts "mend: [$net getName] takes $count guides of the first global route"
+    return $count
+}
 set mended {}
 foreach name [lsort -unique $names] {
     set net [$block findNet $name]
@@ -45,7 +79,7 @@ foreach name [lsort -unique $names] {
         puts "mend: $name is a supply net and keeps its wires"
         continue
     }
-    if {![llength [$net getGuides]]} {
+    if {![llength [$net getGuides]] && ![copy_guides $net]} {
         error "mend: net $name of the route's markers has no guide"
     }
     lappend mended $net
