@@ -369,6 +369,33 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 3 / 2 / 8
      - -
      - -
+   * - ``array-22-seventh-top``, tile rebuilt from an empty build folder (c065ea3)
+     - tile
+     - GDS, sign-off
+     - +20.4 (sign-off)
+     - 0
+     - +13.0
+     - 0
+     - SIGNOFF PASS
+     - 2,253.1
+   * - ``array-22-seventh-top``, seventh top: output load limit in the views, ties, 30% slew margin (f19476c)
+     - top
+     - global route
+     - -21.9
+     - -142.3
+     - +1.3
+     - 3 / 2 / 19
+     - -
+     - 63,454.8
+   * - ``array-22-seventh-top``, seventh top with ECO, mending and swaps (aa424f0)
+     - top
+     - GDS, sign-off
+     - -11.9 (sign-off)
+     - -26.8
+     - +6.2
+     - 3 / 2 / 19
+     - SIGNOFF_DRC; 1 routing marker (M4, VDD)
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;
