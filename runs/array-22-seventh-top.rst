@@ -130,7 +130,8 @@ DRC passed on 208 of the die's 1,040 windows (204,299 markers, all in 17 rules t
 LVS 7 of 7. In this run the power and IR checks stopped with an error: Verilator was killed (signal 9) while it built
 the activity bench, at a time when the gate simulation's build, three flat-timing sessions and the clock-tree script
 ran beside it on the 47 GB machine. They were run again on their own with ``signoff run --only power,ir``
-(``build/signoff/power-s12``), below.
+(``build/signoff/power-s12``): ``PASS power`` (69.847 mW, each tile counted at the 4.013 mW of its own run) and
+``PASS ir`` (static, VDD at 80 and VSS at 77 feed points).
 
 Open
 ----
