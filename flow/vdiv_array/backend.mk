@@ -48,16 +48,24 @@ $(ARRAY_OUT)/5_1_mend.odb.sha: $(ARRAY_OUT)/$(vdiv_array_MEND_IN).odb $(ARRAY_OU
 
 $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 	@echo "== route mending vdiv_array"
-	STAGE_IN=$(vdiv_array_MEND_IN) GUIDES_FROM=5_route $(call run_array_stage,5_1_mend,$(ARRAY_STAGES)/mend.tcl)
+	STAGE_IN=$(vdiv_array_MEND_IN) GUIDES_FROM=5_route MEND_PASSES="$(vdiv_array_MEND_PASSES)" $(call run_array_stage,5_1_mend,$(ARRAY_STAGES)/mend.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_mend_summary.txt
 
 # Timing ECO on the extracted wires of the routed database: the Vt swaps, then the repairs with new cells that
-# vdiv_array_ECO_REPAIRS names (ties, slew, setup and hold), and the nets at sign-off's routing markers listed in a
-# file that ARRAY_ECO_MARKERS names (eco_markers.txt) drawn again. Hold alone by default: with ties and slew too, the
-# fifth top's ECO route stood at 78 violations after 117 minutes, and with setup as well the fourth top's did not
-# come clean either (runs/array-21-slew-eco.rst, runs/array-19-eco.rst). A change of vdiv_array_ECO_REPAIRS alone
+# vdiv_array_ECO_REPAIRS names (ties, wires, loads, slew, setup and hold), and the nets at sign-off's routing markers
+# listed in a file that ARRAY_ECO_MARKERS names (eco_markers.txt) drawn again. Hold alone by default, as on the
+# seventh top: with ties and slew too, the fifth top's ECO route stood at 78 violations after 117 minutes, and with
+# setup as well the fourth top's did not come clean either (runs/array-21-slew-eco-and-views.rst,
+# runs/array-19-eco.rst). With wires (repeaters on the long wires of paths that miss setup, and no hold buffer on
+# them) and loads (a buffer beside each tile output near the views' load limit), the seventh top's ECO read setup
+# +13.2 ps at SS, but its route diverged after pass 19 and the mending left markers at a tile's edge
+# (runs/array-23-wire-eco.rst); vdiv_array_ECO_ROUTE_PASSES and vdiv_array_MEND_PASSES cap those routes' passes,
+# and are empty (the router's full schedule) by default. Both ECO routes with the keep-out at the south band's M4
+# marker diverged in the corner beside it, so no marker file is given by default. A change of these variables alone
 # does not rerun the stage: remove 5_1_eco.odb.sha.
 vdiv_array_ECO_REPAIRS ?= hold
+vdiv_array_ECO_ROUTE_PASSES ?=
+vdiv_array_MEND_PASSES ?=
 ARRAY_ECO_MARKERS ?=
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
@@ -68,7 +76,7 @@ $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	STAGE_IN=5_route $(call run_array_stage,5_1_eco_extract,$(ARRAY_STAGES)/extract.tcl)
 	ECO_REPAIRS="$(vdiv_array_ECO_REPAIRS)" ECO_MARKERS="$(ARRAY_ECO_MARKERS)" \
 	    $(call run_array_stage,5_1_eco,$(ARRAY_STAGES)/eco.tcl)
-	$(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
+	ECO_ROUTE_PASSES="$(vdiv_array_ECO_ROUTE_PASSES)" $(call run_array_stage,5_1_eco_route,$(ARRAY_STAGES)/eco_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_eco_summary.txt
 
 # The ECO's Vt swaps alone, with no new cell and no route, on the mended ECO route (vdiv_array_SWAP_IN=5_1_eco swaps

@@ -272,7 +272,7 @@ global_route -start_incremental
 # alone, a route whose swaps leave a few hold misses gets a few buffers and few nets to draw again.
 set eco_repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "slew setup hold"}]
 foreach repair $eco_repairs {
-    if {$repair ni {ties slew setup hold}} {
+    if {$repair ni {ties wires loads slew setup hold}} {
         error "eco: unknown repair $repair in ECO_REPAIRS"
     }
 }
@@ -287,6 +287,190 @@ if {"ties" in $eco_repairs} {
         set lib_cell [lindex [get_lib_cells [kit_cell $cell LVT]] 0]
         repair_tie_fanout -separation 1 [get_name [get_property $lib_cell library]]/[get_name $lib_cell]/$port
     }
+}
+
+# Long wires and hold buffers on the paths that still miss setup at SS after the swaps
+# On the seventh top, sign-off read setup -11.9 ps at SS from res_ready to u_issue.ready_held_reg/D: the result port
+# on the north edge feeds the credit count in the south band, and the last repeater of that wire drove 224 um (161 um
+# of it on M7) to two loads, 86 ps of wire delay at SS on the extracted wires. The paths from iss_valid into the
+# operand register's clock gates (-4.9 ps) passed two buffers (47 ps at SS) that hold repair had put on the port's
+# net for the issue-stall counter alone (runs/array-23-wire-eco.rst).
+# Every hold repair buffer (hold<n>) on such a path is taken out first; the hold repair below then buffers only the
+# loads that need it, and keeps a setup margin on the others. Then each net on such a path whose wire delay from its
+# driver to a load on the path exceeds eco_wire_delay_ps gets a buffer halfway between the two, which takes over
+# every load of the net that lies nearer that load than the driver. Returns the number of buffers taken out and put in.
+# The target is 15 ps, since this stage times the input ports from an earlier reference register than sign-off does
+# (11 ps on the fifth top's clock gate enables, see ECO_SIGNOFF_BUDGETS above).
+set eco_wire_target_ps 15
+set eco_wire_delay_ps 25
+proc eco_path_wires {target_ps wire_ps} {
+    set nets {}
+    set hold_buffers {}
+    foreach path [find_timing_paths -corner SS -path_delay max -slack_max $target_ps -group_path_count 200 \
+            -endpoint_path_count 1] {
+        set driver ""
+        set driver_time 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set time [get_property $point arrival]
+            set is_port [get_property $pin is_port]
+            set direction [get_property $pin direction]
+            if {!$is_port && $direction eq "input" && $driver ne "" && $time - $driver_time > $wire_ps} {
+                dict lappend nets $driver [get_full_name $pin]
+            }
+            if {$is_port || $direction eq "output"} {
+                set driver [expr {$is_port ? "" : [get_full_name $pin]}]
+                set driver_time $time
+            }
+            if {!$is_port && $direction eq "output"} {
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^hold[0-9]+$} [get_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
+                    dict set hold_buffers [get_full_name $cell] 1
+                }
+            }
+        }
+    }
+    return [list $nets [dict keys $hold_buffers]]
+}
+proc eco_wire_repairs {prefix target_ps wire_ps} {
+    lassign [eco_path_wires $target_ps $wire_ps] - hold_buffers
+    set removed [llength $hold_buffers]
+    # Each by hand in the database, as the global route stage takes out delay buffers: remove_buffers, given the
+    # instances in a form that it did not match (STA-0349), went on and the stage stopped with GRT-0703, and with no
+    # argument it takes out every buffer
+    set block [ord::get_db_block]
+    foreach name $hold_buffers {
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL"} {
+            error "$prefix: no hold buffer $name"
+        }
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        if {[llength [$output getBTerms]]} {
+            puts "$prefix: hold buffer $name drives a port, left as it is"
+            incr removed -1
+            continue
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        puts "$prefix: hold buffer $name taken off a path that misses setup"
+    }
+    set repeaters 0
+    for {set round 0} {$round < 2} {incr round} {
+        lassign [eco_path_wires $target_ps $wire_ps] nets
+        if {![dict size $nets]} break
+        dict for {driver loads} $nets {
+            set driver_pin [get_pins $driver]
+            set net [get_nets -of_objects $driver_pin]
+            lassign [pin_xy $driver_pin] x0 y0
+            # The farthest load on the paths, and every load of the net nearer it than the driver
+            set far -1
+            foreach load [lsort -unique $loads] {
+                lassign [pin_xy [get_pins $load]] x y
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$distance > $far} {
+                    set far $distance
+                    lassign [list $x $y] x1 y1
+                }
+            }
+            set taken {}
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                lassign [pin_xy $pin] x y
+                if {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0)} {
+                    lappend taken $pin
+                }
+            }
+            # Halfway along the wire's path, taken upright first: the long wires run in the spine, between tiles
+            set half [expr {$far / 2}]
+            set dy [expr {abs($y1 - $y0)}]
+            if {$half <= $dy} {
+                set xm $x0
+                set ym [expr {$y0 + ($y1 > $y0 ? $half : -$half)}]
+            } else {
+                set xm [expr {$x0 + ($x1 > $x0 ? $half - $dy : $dy - $half)}]
+                set ym $y1
+            }
+            set location [list [ord::dbu_to_microns $xm] [ord::dbu_to_microns $ym]]
+            puts [format "%s: %s drives %.1f um to %s; a repeater at (%.2f, %.2f) um takes %d of its loads" $prefix \
+                [get_full_name $net] [ord::dbu_to_microns $far] [lindex [lsort -unique $loads] 0] {*}$location \
+                [llength $taken]]
+            insert_buffer -buffer_cell [kit_cell BUFx12f LVT] -net [get_full_name $net] -load_pins $taken \
+                -location $location -buffer_name wire_repeater -net_name wire_repeater_net
+            incr repeaters
+        }
+        puts "$prefix: wire round $round, [dict size $nets] nets given a repeater"
+        puts [join [corner_slacks $::corners] "\n"]
+    }
+    return [list $removed $repeaters]
+}
+set hold_removed 0
+set wire_repeaters 0
+set load_buffers 0
+if {"wires" in $eco_repairs} {
+    lassign [eco_wire_repairs eco $eco_wire_target_ps $eco_wire_delay_ps] hold_removed wire_repeaters
+    puts "eco: $hold_removed hold buffers taken out, $wire_repeaters wire repeaters"
+}
+
+# A buffer beside each tile output whose load reaches eco_load_share of the tile views' limit at any corner
+# The tile views give every output a load limit (view_tables.py), since their output arcs leave out the tile's own
+# wire from driver to pin. On the seventh top, sign-off read 13 tile outputs at SS over that limit of 20 fF, up to
+# 25.3 fF, where global route had held them to 16 fF: the routed wires of the result spine came out longer. The
+# buffer drives the net's loads, and the tile pin only the buffer's input.
+set eco_load_share 0.85
+proc view_load_limit {} {
+    set limits {}
+    foreach file [macro_liberty SS] {
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+        foreach {- value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $text] {
+            dict set limits $value 1
+        }
+    }
+    if {[dict size $limits] != 1} {
+        error "eco: the tile views give [dict size $limits] different output load limits: [dict keys $limits]"
+    }
+    return [lindex [dict keys $limits] 0]
+}
+proc eco_tile_load_buffers {prefix share} {
+    set limit [view_load_limit]
+    set buffers 0
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set net [get_nets -of_objects $pin]
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} continue
+            set worst 0
+            foreach corner $::corners {
+                set load [sta::capacitance_sta_ui [sta::Net_capacitance $net [sta::find_scene $corner] max]]
+                set worst [expr {max($worst, $load)}]
+            }
+            if {$worst < $share * $limit} continue
+            lassign [pin_xy $pin] x y
+            puts [format "%s: %s drives %.1f fF (limit %s fF); a buffer beside it takes its %d loads" $prefix \
+                [get_full_name $pin] $worst $limit [llength $loads]]
+            insert_buffer -buffer_cell [kit_cell BUFx6f LVT] -net [get_full_name $net] -load_pins $loads \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name load_buffer \
+                -net_name load_buffer_net
+            incr buffers
+        }
+    }
+    return $buffers
+}
+if {"loads" in $eco_repairs} {
+    set load_buffers [eco_tile_load_buffers eco $eco_load_share]
+    puts "eco: $load_buffers tile outputs given a buffer"
+    puts [join [corner_slacks $corners] "\n"]
 }
 
 # Slew and capacitance in LVT, then a repeater on each net that repair leaves over the limit (backend.tcl)
@@ -602,7 +786,9 @@ set lines [concat [list "extracted, before the ECO"] $before [list [format "%-22
     [list "after the swaps"] $after_swaps \
     [list "after the repairs, new nets on the global route's estimate"] $after \
     [list [format "%-22s %d" slew_pins $slew_after]] \
-    [list [format "%-22s %d" slvt_swaps $swapped] [format "%-22s %d" new_or_resized_cells [llength $free_cells]] \
+    [list [format "%-22s %d" slvt_swaps $swapped] [format "%-22s %d" hold_buffers_removed $hold_removed] \
+        [format "%-22s %d" wire_repeaters $wire_repeaters] [format "%-22s %d" load_buffers $load_buffers] \
+        [format "%-22s %d" new_or_resized_cells [llength $free_cells]] \
         [format "%-22s %d" nets_to_route $to_route] [format "%-22s %.1f%%" slvt_share [expr {100 * $share}]]]]
 set handle [open $out/reports/5_1_eco_summary.txt w]
 puts $handle [join $lines "\n"]

@@ -27,9 +27,15 @@ foreach line [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
+# ECO_ROUTE_PASSES, where given, stops the route after that many passes, before the router's wider rip-up passes: on
+# the seventh top's ECO with the tile output buffers (740 nets to route) the route stood at 9 to 12 violations from
+# pass 6 to 19, then 82 at pass 20 and 217 at pass 42, and a run with a keep-out at the M4 marker went the same way
+# (runs/array-23-wire-eco.rst). The mending stage (mend.tcl) draws the nets of the markers left again.
+set pass_limit [expr {[info exists ::env(ECO_ROUTE_PASSES)] && $::env(ECO_ROUTE_PASSES) ne "" ? \
+    [list -droute_end_iter $::env(ECO_ROUTE_PASSES)] : {}}]
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 detailed_route -output_drc $out/reports/5_1_eco_drc.rpt -output_maze $out/logs/5_1_eco_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 {*}$pass_limit -verbose 1
 remove_edge_bars [ord::get_db_block] $bar_windows
 remove_keepouts [ord::get_db_block] $keepouts
 global_connect

@@ -51,8 +51,20 @@ proc copy_guides {net} {
     }
     set tech [[ord::get_db] getTech]
     set source [[[$guide_source getChip] getBlock] findNet [$net getName]]
+    # A net that the ECO made, whose guides a round below cleared, takes them from the database as it was read
+    if {$source eq "NULL" || ![llength [$source getGuides]]} {
+        global own_source stage_in
+        if {![info exists own_source]} {
+            set own_source [odb::dbDatabase_create]
+            if {[catch {odb::read_db $own_source $out/$stage_in.odb} message]} {
+                error "mend: cannot read $out/$stage_in.odb for guides: $message"
+            }
+            puts "mend: guides of the ECO's own nets from $out/$stage_in.odb"
+        }
+        set source [[[$own_source getChip] getBlock] findNet [$net getName]]
+    }
     if {$source eq "NULL"} {
-        error "mend: no net [$net getName] in the guides' database"
+        error "mend: no net [$net getName] in the guides' databases"
     }
     set count 0
     foreach guide [$source getGuides] {
@@ -93,8 +105,9 @@ set marked_names {}
 foreach net $mended {
     lappend marked_names [$net getName]
 }
+# (a kept net of an ECO route has no guide either, and takes those of the first global route too)
 foreach net [nets_in_edge_windows $block $windows $marked_names] {
-    if {![llength [$net getGuides]]} {
+    if {![llength [$net getGuides]] && ![copy_guides $net]} {
         error "mend: net [$net getName] with a wire at a bar has no guide"
     }
     lappend mended $net
@@ -103,6 +116,12 @@ foreach net [nets_in_edge_windows $block $windows $marked_names] {
 
 set lines [list [format "%-22s %d" route_markers $markers] [format "%-22s %d" edge_windows [llength $windows]] \
     [format "%-22s %d" nets_drawn_again [llength $mended]]]
+# MEND_PASSES, where given, stops the route after that many passes, before the router's wider rip-up passes. On the
+# wire ECO of the seventh top the mending route stood at 5 markers from pass 5 to 11 and at 167 from pass 12 on;
+# rounds that barred the new markers' edges and drew their nets again went from 5 to 14 and 19 markers
+# (runs/array-23-wire-eco.rst).
+set pass_limit [expr {[info exists ::env(MEND_PASSES)] && $::env(MEND_PASSES) ne "" ? \
+    [list -droute_end_iter $::env(MEND_PASSES)] : {}}]
 if {[llength $mended]} {
     foreach net $mended {
         set wire [$net getWire]
@@ -119,9 +138,10 @@ if {[llength $mended]} {
 
     add_edge_bars $block $windows
 
+    file delete -force $out/reports/5_1_mend_drc.rpt
     set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
     detailed_route -output_drc $out/reports/5_1_mend_drc.rpt -output_maze $out/logs/5_1_mend_maze.log \
-        -drc_report_iter_step 5 -verbose 1
+        -drc_report_iter_step 5 {*}$pass_limit -verbose 1
     remove_edge_bars $block $windows
     global_connect
     set after 0
