@@ -110,14 +110,30 @@ longer fails):
    electrical   capacitance passes at every corner (13, 14 and 16 tile pins over 20 fF on the seventh top);
                 slew 73 pins over 0.32 ns at SS, 31 at TT and FF (75, 31 and 30), worst wire4904/A 0.477 ns
 
+Bars at every edge pin of a marker net
+--------------------------------------
+
+``mend.tcl`` with ``MEND_NET_PINS=1`` also bars M7 at every tile pin on an edge of the nets that have a marker at a
+tile's edge (``net_edge_pin_windows``, ``edge_bars.tcl``). Run again from the same ECO route with ``MEND_PASSES=10``
+(7 bar windows: the 4 at the markers and one at each of ``net1393``'s pins on tiles 2, 3 and 4; 13 nets drawn again),
+the mending read 238 markers after pass 0, then 7, 5, 2, 2 and 1 from pass 5 on, in about 21 minutes. ``net1393``
+routed clean. One marker is left: M3 spacing between ``_02970_`` and ``_03382_`` at (89.72, 25.75) um in the south
+band by the spine's foot. The swaps and the finish gave the same figures as above (setup +4.4 ps at SS, hold +6.0 ps
+at FF, 23,481 cells), and ``signoff run ... --only slack,electrical`` (``build/signoff/trial9``) the same sign-off
+figures: setup +5.7 ps at SS, hold +6.2 ps at FF, capacitance met at every corner, slew 73 / 31 / 31 pins.
+
 Outcome
 -------
 
-The trial top is not adopted, since its route keeps four shorts of ``net1393`` into tile 2's edge, where the seventh
-top's final had one corner spacing. The flow's defaults stay those of the seventh top (ECO with hold alone, the
-router's full schedule), and ``build/vdiv_array/6_final`` is the seventh top's final. The repairs stand as options,
-and the next step is the route at the tiles' edges: ``net1393`` joins three tiles' ``in_rm[2]`` pins on their M6
-edge from M7 wire buffers 1.3 um east of it, and every top route so far has left markers of that kind.
+Neither trial is adopted in this record: the second ends with one M3 spacing marker from the router, and its DRC,
+LVS, routing check and the rest of sign-off were not run, so it cannot yet be weighed against the seventh top's
+final, which sign-off read in full with one M4 corner spacing. The flow's defaults stay those of the seventh top (ECO
+with hold alone, the router's full schedule), and ``build/vdiv_array/6_final`` is the seventh top's final. The
+second trial is built with ``make finish-array vdiv_array_ECO_REPAIRS="wires loads hold"
+vdiv_array_ECO_ROUTE_PASSES=19 vdiv_array_MEND_PASSES=10 vdiv_array_MEND_NET_PINS=1`` (after removing
+``5_1_eco.odb.sha``); as run here, the route stages were started by hand with the same scripts and variables and
+the swaps and finish in a folder of their own. Next: the M3 marker in the south band, then a full sign-off of that
+build.
 
-Not run on the trial top: DRC, LVS, the routing, power and IR checks, gate simulation, flat timing, the clock-tree,
+Not run on either trial: DRC, LVS, the routing, power and IR checks, gate simulation, flat timing, the clock-tree,
 scan and IR scripts.

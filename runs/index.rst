@@ -406,6 +406,15 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 3 / 2 / 19
      - 5 router markers (4 M6 shorts of net1393 into tile 2's edge)
      - -
+   * - ``array-23-wire-eco``, second trial: mending with bars at every edge pin of a marker net (not adopted)
+     - top
+     - final, sign-off slack and electrical only
+     - +5.7 (sign-off)
+     - 0
+     - +6.2
+     - 3 / 2 / 19
+     - 1 router marker (M3 spacing, south band)
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;

@@ -48,7 +48,8 @@ $(ARRAY_OUT)/5_1_mend.odb.sha: $(ARRAY_OUT)/$(vdiv_array_MEND_IN).odb $(ARRAY_OU
 
 $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 	@echo "== route mending vdiv_array"
-	STAGE_IN=$(vdiv_array_MEND_IN) GUIDES_FROM=5_route MEND_PASSES="$(vdiv_array_MEND_PASSES)" $(call run_array_stage,5_1_mend,$(ARRAY_STAGES)/mend.tcl)
+	STAGE_IN=$(vdiv_array_MEND_IN) GUIDES_FROM=5_route MEND_PASSES="$(vdiv_array_MEND_PASSES)" \
+	    MEND_NET_PINS="$(vdiv_array_MEND_NET_PINS)" $(call run_array_stage,5_1_mend,$(ARRAY_STAGES)/mend.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_mend_summary.txt
 
 # Timing ECO on the extracted wires of the routed database: the Vt swaps, then the repairs with new cells that
@@ -66,6 +67,8 @@ $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 vdiv_array_ECO_REPAIRS ?= hold
 vdiv_array_ECO_ROUTE_PASSES ?=
 vdiv_array_MEND_PASSES ?=
+# 1: the mending also bars M7 at every tile edge pin of a net with a marker at a tile's edge
+vdiv_array_MEND_NET_PINS ?=
 ARRAY_ECO_MARKERS ?=
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \

@@ -36,6 +36,33 @@ proc edge_bar_windows {block text} {
     return $windows
 }
 
+# Windows at every tile pin of these nets that lies within 0.5 um of a tile's long edge, in DBU
+# A net with a marker at one tile's edge can take the same step down at another tile's pin once barred there: on the
+# trial ECO of the seventh top, net1393 (in_rm[2] of tiles 2 to 4) went from tile 4's edge to tile 2's
+# (runs/array-23-wire-eco.rst).
+proc net_edge_pin_windows {block nets} {
+    global edge_bar_half_width_um edge_bar_half_height_um
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set windows {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lassign [$iterm getAvgXY] found px py
+            if {!$found} continue
+            foreach ex [list [$box xMin] [$box xMax]] {
+                if {abs($px - $ex) > 0.5 * $dbu} continue
+                lappend windows [list [expr {$ex - round($edge_bar_half_width_um * $dbu)}] \
+                    [expr {$py - round($edge_bar_half_height_um * $dbu)}] \
+                    [expr {$ex + round($edge_bar_half_width_um * $dbu)}] \
+                    [expr {$py + round($edge_bar_half_height_um * $dbu)}]]
+            }
+        }
+    }
+    return $windows
+}
+
 # Signal nets, other than those named in skip, with an M7 wire or a V6 cut in a window or within 0.1 um of it
 # Within 0.1 um too: on the fifth top's ECO route a kept net's M7 wire just outside a bar broke M7 spacing to it, and
 # the router, which could not move that net, went from 1 violation after pass 3 to 273 after pass 49.

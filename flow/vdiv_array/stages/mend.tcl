@@ -101,6 +101,22 @@ puts "mend: $markers markers in the route's report, [llength $mended] nets to dr
 # Bars at the markers near a tile edge; the nets with wires under them are drawn again too, on their own guides, so
 # that no kept wire meets a bar
 set windows [edge_bar_windows $block $text]
+# With MEND_NET_PINS=1, also at every tile pin on an edge of the nets that have a marker at a tile's edge
+if {[info exists ::env(MEND_NET_PINS)] && $::env(MEND_NET_PINS) eq "1"} {
+    set edge_nets {}
+    set at_bars [nets_in_edge_windows $block $windows {}]
+    foreach net $mended {
+        if {$net in $at_bars} {
+            lappend edge_nets $net
+        }
+    }
+    foreach window [net_edge_pin_windows $block $edge_nets] {
+        if {$window ni $windows} {
+            lappend windows $window
+        }
+    }
+    puts "mend: [llength $edge_nets] nets with a marker at a tile's edge, [llength $windows] bar windows"
+}
 set marked_names {}
 foreach net $mended {
     lappend marked_names [$net getName]
