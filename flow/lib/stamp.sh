@@ -2,7 +2,8 @@
 # Content stamp of a stage's inputs
 
 # Rewrite STAMP only when the hashes of the files differ, so that make redoes a stage on a change of content
-# and never on a change of date alone.
+# and never on a change of date alone. An argument --set=NAME=VALUE records a make setting of the stage, so that a
+# change of the setting alone redoes the stage too.
 
 set -e
 stamp=$1
@@ -10,6 +11,12 @@ shift
 new=$stamp.new
 : >"$new"
 for file in "$@"; do
+    case "$file" in
+        --set=*)
+            echo "setting ${file#--set=}" >>"$new"
+            continue
+            ;;
+    esac
     if [ ! -f "$file" ]; then
         echo "stamp: missing input $file" >&2
         rm -f "$new"

@@ -44,7 +44,8 @@ $(ARRAY_OUT)/5_route.odb: $(ARRAY_OUT)/5_route.odb.sha
 vdiv_array_MEND_IN ?= 5_1_eco
 $(ARRAY_OUT)/5_1_mend.odb.sha: $(ARRAY_OUT)/$(vdiv_array_MEND_IN).odb $(ARRAY_OUT)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_OUT)/5_route.odb $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/mend.tcl \
-	    $(ARRAY_STAGES)/edge_bars.tcl
+	    $(ARRAY_STAGES)/edge_bars.tcl --set=MEND_PASSES=$(vdiv_array_MEND_PASSES) \
+	    --set=MEND_NET_PINS=$(vdiv_array_MEND_NET_PINS)
 
 $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 	@echo "== route mending vdiv_array"
@@ -52,27 +53,47 @@ $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 	    MEND_NET_PINS="$(vdiv_array_MEND_NET_PINS)" $(call run_array_stage,5_1_mend,$(ARRAY_STAGES)/mend.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_mend_summary.txt
 
+# A second mending round on the markers that the first left, with bars at those at a tile's edge; it copies the first
+# when that ended clean. vdiv_array_MEND2_PASSES caps its passes as vdiv_array_MEND_PASSES caps the first's. The nets
+# that the ECO made take their guides from its route. vdiv_array_MEND2_KEEPOUTS=1 also puts a keep-out on the layer
+# of each marker away from the tiles' edges and draws the nets at it again; at the M3 short in tile 0's south-east
+# corner on the trial ECO of the seventh top, that left 11 markers where the round without it left 1
+# (runs/array-24-mended-top.rst), so it is empty by default.
+vdiv_array_MEND2_PASSES ?= 10
+vdiv_array_MEND2_KEEPOUTS ?=
+$(ARRAY_OUT)/5_1_mend2.odb.sha: $(ARRAY_OUT)/5_1_mend.odb $(ARRAY_OUT)/5_route.odb $(ARRAY_OUT)/5_1_eco.odb FORCE
+	@$(STAMP) $@ $< $(ARRAY_OUT)/5_route.odb $(ARRAY_OUT)/5_1_eco.odb $(ARRAY_BACKEND_COMMON) \
+	    $(ARRAY_STAGES)/mend.tcl $(ARRAY_STAGES)/edge_bars.tcl --set=MEND2_PASSES=$(vdiv_array_MEND2_PASSES) \
+	    --set=MEND2_KEEPOUTS=$(vdiv_array_MEND2_KEEPOUTS)
+
+$(ARRAY_OUT)/5_1_mend2.odb: $(ARRAY_OUT)/5_1_mend2.odb.sha
+	@echo "== second route mending vdiv_array"
+	STAGE_IN=5_1_mend MEND_OUT=5_1_mend2 GUIDES_FROM=5_route MEND_PASSES="$(vdiv_array_MEND2_PASSES)" \
+	    MEND_KEEPOUTS="$(vdiv_array_MEND2_KEEPOUTS)" $(call run_array_stage,5_1_mend2,$(ARRAY_STAGES)/mend.tcl)
+	@cat $(ARRAY_OUT)/reports/5_1_mend2_summary.txt
+
 # Timing ECO on the extracted wires of the routed database: the Vt swaps, then the repairs with new cells that
-# vdiv_array_ECO_REPAIRS names (ties, wires, loads, slew, setup and hold), and the nets at sign-off's routing markers
-# listed in a file that ARRAY_ECO_MARKERS names (eco_markers.txt) drawn again. Hold alone by default, as on the
-# seventh top: with ties and slew too, the fifth top's ECO route stood at 78 violations after 117 minutes, and with
-# setup as well the fourth top's did not come clean either (runs/array-21-slew-eco-and-views.rst,
-# runs/array-19-eco.rst). With wires (repeaters on the long wires of paths that miss setup, and no hold buffer on
-# them) and loads (a buffer beside each tile output near the views' load limit), the seventh top's ECO read setup
-# +13.2 ps at SS, but its route diverged after pass 19 and the mending left markers at a tile's edge
-# (runs/array-23-wire-eco.rst); vdiv_array_ECO_ROUTE_PASSES and vdiv_array_MEND_PASSES cap those routes' passes,
-# and are empty (the router's full schedule) by default. Both ECO routes with the keep-out at the south band's M4
-# marker diverged in the corner beside it, so no marker file is given by default. A change of these variables alone
-# does not rerun the stage: remove 5_1_eco.odb.sha.
-vdiv_array_ECO_REPAIRS ?= hold
-vdiv_array_ECO_ROUTE_PASSES ?=
-vdiv_array_MEND_PASSES ?=
+# vdiv_array_ECO_REPAIRS names (ties, wires, loads, repeaters, slew, setup and hold), and the nets at sign-off's
+# routing markers listed in a file that ARRAY_ECO_MARKERS names (eco_markers.txt) drawn again. With ties and slew
+# (the design-wide repair), the fifth top's ECO route stood at 78 violations after 117 minutes, and with setup as
+# well the fourth top's did not come clean either (runs/array-21-slew-eco-and-views.rst, runs/array-19-eco.rst).
+# wires (repeaters on the long wires of paths that miss setup, and no hold buffer on them) and loads (a buffer beside
+# each tile output near the views' load limit) took the seventh top's ECO from setup -13.5 to +13.2 ps at SS, and
+# sign-off's slack and load checks passed on the result (runs/array-23-wire-eco.rst); repeaters adds one on each
+# net with a load over the slew limit (runs/array-24-mended-top.rst). The ECO route diverged after pass 19 on the
+# router's full schedule, and the mending route after pass 11, so both are capped. Both ECO routes with the
+# keep-out at the south band's M4 marker diverged in the corner beside it, so no marker file is given by default.
+# A change of these variables alone redoes the stage, since its stamp records them.
+vdiv_array_ECO_REPAIRS ?= wires loads repeaters hold
+vdiv_array_ECO_ROUTE_PASSES ?= 19
+vdiv_array_MEND_PASSES ?= 10
 # 1: the mending also bars M7 at every tile edge pin of a net with a marker at a tile's edge
-vdiv_array_MEND_NET_PINS ?=
+vdiv_array_MEND_NET_PINS ?= 1
 ARRAY_ECO_MARKERS ?=
 $(ARRAY_OUT)/5_1_eco.odb.sha: $(ARRAY_OUT)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
-	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl $(ARRAY_STAGES)/eco_route.tcl $(ARRAY_ECO_MARKERS)
+	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl $(ARRAY_STAGES)/eco_route.tcl $(ARRAY_ECO_MARKERS) \
+	    "--set=ECO_REPAIRS=$(vdiv_array_ECO_REPAIRS)" --set=ECO_ROUTE_PASSES=$(vdiv_array_ECO_ROUTE_PASSES)
 
 $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 	@echo "== timing ECO vdiv_array"
@@ -84,11 +105,11 @@ $(ARRAY_OUT)/5_1_eco.odb: $(ARRAY_OUT)/5_1_eco.odb.sha
 
 # The ECO's Vt swaps alone, with no new cell and no route, on the mended ECO route (vdiv_array_SWAP_IN=5_1_eco swaps
 # on the ECO's own route, =5_route on the detailed route itself), to a setup target of vdiv_array_SWAP_SETUP_TARGET_PS
-vdiv_array_SWAP_IN ?= 5_1_mend
+vdiv_array_SWAP_IN ?= 5_1_mend2
 vdiv_array_SWAP_SETUP_TARGET_PS ?= 15
 $(ARRAY_OUT)/5_1_swap.odb.sha: $(ARRAY_OUT)/$(vdiv_array_SWAP_IN).odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/extract.tcl $(ARRAY_STAGES)/eco.tcl \
-	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl
+	    $(ARRAY_STAGES)/rvt.tcl $(ARRAY_STAGES)/edge_bars.tcl --set=SWAP_SETUP_TARGET_PS=$(vdiv_array_SWAP_SETUP_TARGET_PS)
 
 $(ARRAY_OUT)/5_1_swap.odb: $(ARRAY_OUT)/5_1_swap.odb.sha
 	@echo "== Vt swaps vdiv_array"
@@ -128,7 +149,7 @@ $(ARRAY_OUT)/6_final.gds: $(ARRAY_OUT)/6_final.def $(ARRAY_OUT)/klayout.lyt $(TI
 	@grep -E 'ERROR|WARNING' $(ARRAY_OUT)/logs/6_gds.log || true
 	@ls -l $@
 
-.PHONY: cts-array global-route-array route-array eco-array mend-array swap-array finish-array clock-tree-array
+.PHONY: cts-array global-route-array route-array eco-array mend-array mend2-array swap-array finish-array clock-tree-array
 .PHONY: signoff-array picture-array
 .PHONY: fit-rc-array
 cts-array: $(ARRAY_OUT)/4_cts.odb
@@ -136,6 +157,7 @@ global-route-array: $(ARRAY_OUT)/5_1_grt.odb
 route-array: $(ARRAY_OUT)/5_route.odb
 eco-array: $(ARRAY_OUT)/5_1_eco.odb
 mend-array: $(ARRAY_OUT)/5_1_mend.odb
+mend2-array: $(ARRAY_OUT)/5_1_mend2.odb
 swap-array: $(ARRAY_OUT)/5_1_swap.odb
 finish-array: $(ARRAY_OUT)/6_final.odb $(ARRAY_OUT)/6_final.gds
 

@@ -268,11 +268,12 @@ set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -start_incremental
 
-# The repairs to run: ECO_REPAIRS lists any of ties, slew, setup and hold (the last three by default). With hold
-# alone, a route whose swaps leave a few hold misses gets a few buffers and few nets to draw again.
+# The repairs to run: ECO_REPAIRS lists any of ties, wires, loads, repeaters, slew, setup and hold (the last three
+# by default). With hold alone, a route whose swaps leave a few hold misses gets a few buffers and few nets to draw
+# again.
 set eco_repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "slew setup hold"}]
 foreach repair $eco_repairs {
-    if {$repair ni {ties wires loads slew setup hold}} {
+    if {$repair ni {ties wires loads repeaters slew setup hold}} {
         error "eco: unknown repair $repair in ECO_REPAIRS"
     }
 }
@@ -470,6 +471,27 @@ proc eco_tile_load_buffers {prefix share} {
 if {"loads" in $eco_repairs} {
     set load_buffers [eco_tile_load_buffers eco $eco_load_share]
     puts "eco: $load_buffers tile outputs given a buffer"
+    puts [join [corner_slacks $corners] "\n"]
+}
+
+# A repeater on each net with a load over the slew limit (backend.tcl), without the design-wide repair of slew
+# On the trial ECO of the seventh top, sign-off read 73 pins over 0.32 ns at SS on the final. They lay on a few long
+# nets: wire repeaters of the global route's repair that drive 100 to 170 um from the south band up the spine, the
+# scan enable branch that runs 40 um east to 34 loads, a scan enable net 70 um from the spine down to nine registers,
+# single-strength inverters 55 um from tiles 0 and 1 inputs, and scan-data outputs of operand registers into the
+# next register of the chain (runs/array-24-mended-top.rst). The design-wide repair (slew) changed too many cells
+# for the ECO route to come clean on the fifth top (runs/array-21-slew-eco-and-views.rst). One round: a driver keeps
+# its net's extracted load, so a second round read the same slew at the outputs of seven scan-data outputs and five
+# inverters and put a second, third and fourth repeater in a row on their nets.
+set slew_repeaters 0
+if {"repeaters" in $eco_repairs} {
+    # add_slew_repeaters (backend.tcl) with one round
+    set body [info body add_slew_repeaters]
+    if {![regsub {\$round < 4} $body {$round < 1} body]} {
+        error "eco: no round limit in add_slew_repeaters"
+    }
+    proc eco_slew_repeaters [info args add_slew_repeaters] $body
+    set slew_repeaters [eco_slew_repeaters eco $out/reports/5_1_eco_repeaters]
     puts [join [corner_slacks $corners] "\n"]
 }
 
@@ -788,6 +810,7 @@ set lines [concat [list "extracted, before the ECO"] $before [list [format "%-22
     [list [format "%-22s %d" slew_pins $slew_after]] \
     [list [format "%-22s %d" slvt_swaps $swapped] [format "%-22s %d" hold_buffers_removed $hold_removed] \
         [format "%-22s %d" wire_repeaters $wire_repeaters] [format "%-22s %d" load_buffers $load_buffers] \
+        [format "%-22s %d" slew_repeaters $slew_repeaters] \
         [format "%-22s %d" new_or_resized_cells [llength $free_cells]] \
         [format "%-22s %d" nets_to_route $to_route] [format "%-22s %.1f%%" slvt_share [expr {100 * $share}]]]]
 set handle [open $out/reports/5_1_eco_summary.txt w]

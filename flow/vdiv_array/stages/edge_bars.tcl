@@ -228,3 +228,82 @@ proc remove_keepouts {block keepouts} {
     }
     puts "keepouts: $removed taken out"
 }
+
+# Keep-outs at a router report's markers away from the tiles' edges (mend.tcl with MEND_KEEPOUTS=1)
+#
+# The seventh top's trial ECO left one M3 short at tile 0's south-east corner, in the 1.08 um channel between the
+# tile's edge and the spine's cells, which two mending rounds with bars at the tile edges did not clear: the second
+# round drew both nets again and ended with the same short against another net at the same point
+# (runs/array-24-mended-top.rst). A keep-out on the marker's layer, keepout_half_um each side of the marker's box,
+# moves the nets drawn again off that point. Markers within 0.5 um of a tile's long edge take the M7 bars instead.
+
+# Keep-outs {layer x0 y0 x1 y1 net} in DBU, one for each marker of the report away from the tiles' edges
+proc report_keepouts {block text} {
+    global keepout_half_um
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set half [expr {round($keepout_half_um * $dbu)}]
+    set keepouts {}
+    foreach {match x0 y0 x1 y1 layer} [regexp -all -inline \
+            {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+        if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+            error "keepouts: no layer $layer in the report"
+        }
+        set box_text "bbox = ($x0, $y0) - ($x1, $y1)"
+        if {[llength [edge_bar_windows $block $box_text]]} continue
+        lappend keepouts [list $layer [expr {round($x0 * $dbu) - $half}] [expr {round($y0 * $dbu) - $half}] \
+            [expr {round($x1 * $dbu) + $half}] [expr {round($y1 * $dbu) + $half}] marker]
+    }
+    set count [regexp -all {bbox = } $text]
+    if {$count != [regexp -all {bbox = \([^)]*\) - \([^)]*\) on Layer \S+} $text]} {
+        error "keepouts: a marker of the report without a layer"
+    }
+    return $keepouts
+}
+
+# Signal nets, other than those named in skip, with a wire or via shape on a keep-out's layer within 0.1 um of it
+proc nets_in_keepouts {block keepouts skip} {
+    set found {}
+    if {![llength $keepouts]} {
+        return $found
+    }
+    set margin [expr {round(0.1 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getName] in $skip} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set iterator [odb::dbWirePathItr]
+        $iterator begin $wire
+        set hit 0
+        while {!$hit && [$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set layers {}
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+                } else {
+                    lappend layers [[$path_shape cget -layer] getName]
+                }
+                foreach keepout $keepouts {
+                    lassign $keepout layer kx0 ky0 kx1 ky1
+                    if {$layer ni $layers} continue
+                    if {[$shape xMax] > $kx0 - $margin && [$shape xMin] < $kx1 + $margin && \
+                            [$shape yMax] > $ky0 - $margin && [$shape yMin] < $ky1 + $margin} {
+                        set hit 1
+                        break
+                    }
+                }
+                if {$hit} break
+            }
+        }
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    return $found
+}

@@ -11,6 +11,8 @@ source $::env(BLOCK_DIR)/stages/common.tcl
 source $::env(BLOCK_DIR)/stages/edge_bars.tcl
 read_cell_views SS
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "5_route"}]
+# MEND_OUT names the stage that this round writes (5_1_mend by default), so that a second round can mend the first
+set stage_out [expr {[info exists ::env(MEND_OUT)] && $::env(MEND_OUT) ne "" ? $::env(MEND_OUT) : "5_1_mend"}]
 read_db $out/$stage_in.odb
 set block [ord::get_db_block]
 
@@ -51,17 +53,21 @@ proc copy_guides {net} {
     }
     set tech [[ord::get_db] getTech]
     set source [[[$guide_source getChip] getBlock] findNet [$net getName]]
-    # A net that the ECO made, whose guides a round below cleared, takes them from the database as it was read
-    if {$source eq "NULL" || ![llength [$source getGuides]]} {
-        global own_source stage_in
-        if {![info exists own_source]} {
-            set own_source [odb::dbDatabase_create]
-            if {[catch {odb::read_db $own_source $out/$stage_in.odb} message]} {
-                error "mend: cannot read $out/$stage_in.odb for guides: $message"
+    # A net that the ECO made, whose guides a round below cleared, takes them from the database as it was read, and
+    # on a second mending round, whose input the first mending saved without the guides of the nets it kept, from
+    # the ECO's route (5_1_eco)
+    global stage_in
+    foreach own [expr {$stage_in eq "5_1_eco" ? "5_1_eco" : [list $stage_in 5_1_eco]}] {
+        if {$source ne "NULL" && [llength [$source getGuides]]} break
+        global own_sources
+        if {![info exists own_sources($own)]} {
+            set own_sources($own) [odb::dbDatabase_create]
+            if {[catch {odb::read_db $own_sources($own) $out/$own.odb} message]} {
+                error "mend: cannot read $out/$own.odb for guides: $message"
             }
-            puts "mend: guides of the ECO's own nets from $out/$stage_in.odb"
+            puts "mend: guides of the ECO's own nets from $out/$own.odb"
         }
-        set source [[[$own_source getChip] getBlock] findNet [$net getName]]
+        set source [[[$own_sources($own) getChip] getBlock] findNet [$net getName]]
     }
     if {$source eq "NULL"} {
         error "mend: no net [$net getName] in the guides' databases"
@@ -130,8 +136,27 @@ foreach net [nets_in_edge_windows $block $windows $marked_names] {
     puts "mend: [$net getName] has a wire at a bar and is drawn again"
 }
 
+# With MEND_KEEPOUTS=1, a keep-out on the layer of each marker away from the tiles' edges (edge_bars.tcl); the nets
+# with wires at a keep-out are drawn again too
+set keepouts {}
+if {[info exists ::env(MEND_KEEPOUTS)] && $::env(MEND_KEEPOUTS) eq "1"} {
+    set keepouts [report_keepouts $block $text]
+    set drawn_names {}
+    foreach net $mended {
+        lappend drawn_names [$net getName]
+    }
+    foreach net [nets_in_keepouts $block $keepouts $drawn_names] {
+        if {![llength [$net getGuides]] && ![copy_guides $net]} {
+            error "mend: net [$net getName] with a wire at a keep-out has no guide"
+        }
+        lappend mended $net
+        puts "mend: [$net getName] has a wire at a keep-out and is drawn again"
+    }
+    puts "mend: [llength $keepouts] keep-outs at markers away from the tiles' edges"
+}
+
 set lines [list [format "%-22s %d" route_markers $markers] [format "%-22s %d" edge_windows [llength $windows]] \
-    [format "%-22s %d" nets_drawn_again [llength $mended]]]
+    [format "%-22s %d" keepouts [llength $keepouts]] [format "%-22s %d" nets_drawn_again [llength $mended]]]
 # MEND_PASSES, where given, stops the route after that many passes, before the router's wider rip-up passes. On the
 # wire ECO of the seventh top the mending route stood at 5 markers from pass 5 to 11 and at 167 from pass 12 on;
 # rounds that barred the new markers' edges and drew their nets again went from 5 to 14 and 19 markers
@@ -153,23 +178,25 @@ if {[llength $mended]} {
     }
 
     add_edge_bars $block $windows
+    add_keepouts $block $keepouts
 
-    file delete -force $out/reports/5_1_mend_drc.rpt
+    file delete -force $out/reports/${stage_out}_drc.rpt
     set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
-    detailed_route -output_drc $out/reports/5_1_mend_drc.rpt -output_maze $out/logs/5_1_mend_maze.log \
+    detailed_route -output_drc $out/reports/${stage_out}_drc.rpt -output_maze $out/logs/${stage_out}_maze.log \
         -drc_report_iter_step 5 {*}$pass_limit -verbose 1
     remove_edge_bars $block $windows
+    remove_keepouts $block $keepouts
     global_connect
     set after 0
-    if {[file exists $out/reports/5_1_mend_drc.rpt]} {
-        set handle [open $out/reports/5_1_mend_drc.rpt]
+    if {[file exists $out/reports/${stage_out}_drc.rpt]} {
+        set handle [open $out/reports/${stage_out}_drc.rpt]
         set after [regexp -all -line {^violation type} [read $handle]]
         close $handle
     }
     lappend lines [format "%-22s %d" router_violations $after]
 }
-set handle [open $out/reports/5_1_mend_summary.txt w]
+set handle [open $out/reports/${stage_out}_summary.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
-save_stage 5_1_mend
+save_stage $stage_out
