@@ -58,18 +58,21 @@ $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 # that the ECO made take their guides from its route. vdiv_array_MEND2_KEEPOUTS=1 also puts a keep-out on the layer
 # of each marker away from the tiles' edges and draws the nets at it again; at the M3 short in tile 0's south-east
 # corner on the trial ECO of the seventh top, that left 11 markers where the round without it left 1
-# (runs/array-24-mended-top.rst), so it is empty by default.
+# (runs/array-24-mended-top.rst), so it is empty by default. vdiv_array_MEND2_ONE_NET=1 draws again only the net
+# of each marker whose pins span the larger box, and the other keeps its wire.
 vdiv_array_MEND2_PASSES ?= 10
 vdiv_array_MEND2_KEEPOUTS ?=
+vdiv_array_MEND2_ONE_NET ?= 1
 $(ARRAY_OUT)/5_1_mend2.odb.sha: $(ARRAY_OUT)/5_1_mend.odb $(ARRAY_OUT)/5_route.odb $(ARRAY_OUT)/5_1_eco.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_OUT)/5_route.odb $(ARRAY_OUT)/5_1_eco.odb $(ARRAY_BACKEND_COMMON) \
 	    $(ARRAY_STAGES)/mend.tcl $(ARRAY_STAGES)/edge_bars.tcl --set=MEND2_PASSES=$(vdiv_array_MEND2_PASSES) \
-	    --set=MEND2_KEEPOUTS=$(vdiv_array_MEND2_KEEPOUTS)
+	    --set=MEND2_KEEPOUTS=$(vdiv_array_MEND2_KEEPOUTS) --set=MEND2_ONE_NET=$(vdiv_array_MEND2_ONE_NET)
 
 $(ARRAY_OUT)/5_1_mend2.odb: $(ARRAY_OUT)/5_1_mend2.odb.sha
 	@echo "== second route mending vdiv_array"
 	STAGE_IN=5_1_mend MEND_OUT=5_1_mend2 GUIDES_FROM=5_route MEND_PASSES="$(vdiv_array_MEND2_PASSES)" \
-	    MEND_KEEPOUTS="$(vdiv_array_MEND2_KEEPOUTS)" $(call run_array_stage,5_1_mend2,$(ARRAY_STAGES)/mend.tcl)
+	    MEND_KEEPOUTS="$(vdiv_array_MEND2_KEEPOUTS)" MEND_ONE_NET="$(vdiv_array_MEND2_ONE_NET)" \
+	    $(call run_array_stage,5_1_mend2,$(ARRAY_STAGES)/mend.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_mend2_summary.txt
 
 # Timing ECO on the extracted wires of the routed database: the Vt swaps, then the repairs with new cells that

@@ -37,6 +37,63 @@ set names {}
 foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend names $name
 }
+# With MEND_ONE_NET=1, only one signal net of each marker between signal nets is drawn again, the one whose pins
+# span the larger box, and the other keeps its wire. On the trial ECO of the seventh top, the M3 short at tile 0's
+# south-east corner stayed through rounds that drew both nets again: the short local net takes the first track
+# outside the tile there each time, and the other net met it (runs/array-24-mended-top.rst). A longer net has room
+# to take another track or way.
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
+        error "mend: net [$net getName] has no pin with a place"
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+if {[info exists ::env(MEND_ONE_NET)] && $::env(MEND_ONE_NET) eq "1"} {
+    set names {}
+    foreach block_text [regexp -all -inline {violation type[^\n]*\n[^\n]*srcs:[^\n]*} $text] {
+        set signal {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $block_text] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "mend: no net $name of the route's markers"
+            }
+            if {![$net isSpecial]} {
+                lappend signal $net
+            }
+        }
+        if {[llength $signal] < 2} {
+            foreach net $signal {
+                lappend names [$net getName]
+            }
+            continue
+        }
+        set longest [lindex $signal 0]
+        foreach net [lrange $signal 1 end] {
+            if {[pin_span $net] > [pin_span $longest]} {
+                set longest $net
+            }
+        }
+        puts "mend: of [llength $signal] nets at a marker, [$longest getName] ([expr {[pin_span $longest] / 1000.0}] um\
+            of pin span) is drawn again"
+        lappend names [$longest getName]
+    }
+}
 # A database routed by the ECO holds guides only on the nets that the ECO changed. A marker net without guides takes
 # those of the first global route from the detailed route's database (GUIDES_FROM, 5_route by default), since the
 # router cannot draw a net without guides.
