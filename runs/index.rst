@@ -413,7 +413,35 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 0
      - +6.2
      - 3 / 2 / 19
-     - 1 router marker (M3 spacing, south band)
+     - 1 router marker (M3 short, south band)
+     - -
+   * - ``array-24-mended-top``, second mending rounds at the trial's M3 short: both nets, a keep-out, the full
+       schedule, the longer net alone (the last is the flow's)
+     - top
+     - second mending
+     - -
+     - -
+     - -
+     - 3 / 2 / 19
+     - 1 / 11 / 1 / 1 router markers
+     - -
+   * - ``array-24-mended-top``, ECO with a slew repeater on each net over the limit (stopped, not adopted)
+     - top
+     - ECO route, pass 12
+     - +13.2 (ECO estimate)
+     - 0
+     - -0.1
+     - 3 / 2 / 19
+     - 64 router markers at pass 12 (61 of 68 at pass 10 in the south band's corner)
+     - -
+   * - ``array-24-mended-top``, eighth top: wire and load ECO, two capped mendings, swaps (c605be2)
+     - top
+     - GDS, sign-off
+     - +5.7 (sign-off)
+     - 0
+     - +6.2
+     - 3 / 2 / 19
+     - DRC pass (sign-off); 1 M3 short (LVS and routing), 1 routing marker (M4, VDD)
      - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
