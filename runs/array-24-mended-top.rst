@@ -23,15 +23,13 @@ Four rounds ran on the trial's mended route, each a mending stage reading that r
 
 .. code-block:: text
 
-   round                                  nets drawn   markers by pass                      end
-   both nets of the marker, 10 passes     2            33, 6, 6, 1 ... 1 (pass 10)          1 short, _02970_ and net7848,
-                                                                                            M3, same point
-   keep-out on M3 0.1 um round the        10           176, 23, 35, 19, 19, 16, 16, 14,     11 shorts, all at x 89.6 to
-   marker, nets at it drawn again                      14, ... (pass 10)                    90.6 um, y 25.7 to 26.2 um
-   both nets, the router's full           2            33, 6, 6, 1 ... 1                    stopped at pass 39
-   schedule
-   the longer net alone (_03382_,         1            8, 8, 2, 2, 1 ... 1 (pass 10)        1 short, _02970_ and _03382_,
-   27.4 um of pin span), 10 passes                                                          M3, same point
+   round                                 nets   markers by pass                 end
+   both nets of the marker, 10 passes    2      33, 6, 6, 1 ... 1 (pass 10)     1 short, _02970_ and net7848, same point
+   keep-out on M3 0.1 um round the       10     176, 23, 35, 19, 19, 16, 16,    11 shorts, all at x 89.6 to 90.6 um,
+   marker, nets at it drawn again               14, 14, ... (pass 10)           y 25.7 to 26.2 um
+   both nets, the full schedule          2      33, 6, 6, 1 ... 1 (pass 38)     stopped at pass 39
+   the longer net alone (_03382_,        1      8, 8, 2, 2, 1 ... 1 (pass 10)   1 short, _02970_ and _03382_, same point
+   27.4 um of pin span), 10 passes
 
 ``net7848`` is a wire repeater's net from ``wire7857`` at (39.2, 13.5) um to ``wire4880`` at (90.8, 128.0) um,
 which climbs the same M3 track from y 25.83 um, and ``_03382_`` runs from ``u_issue.dnan_held_reg`` at (70.0, 24.6)
