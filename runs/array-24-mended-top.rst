@@ -76,8 +76,9 @@ round:
    loads                         77 tile outputs given a buffer
    repeaters                     43 nets given a repeater; setup SS +16.3 ps
    hold                          hold FF -0.1 ps
-   after the repairs             setup SS +13.2 ps on the estimate of the new nets; 24 slew pins, all at
-                                 driver outputs whose nets keep their extracted load until routed
+   after the repairs             setup SS +13.2 ps on the estimate of the new nets; 24 slew pins: the outputs
+                                 of the five inverters and seven registers, and the inputs of the 12 repeaters
+                                 that they now drive, whose nets keep their extracted load until routed
    to route                      1,085 nets (740 without the repeaters)
 
 With the repeaters, ``make finish-array`` ran the ECO route (capped at 19 passes) from that placement. It read
@@ -124,9 +125,13 @@ mending from the detailed route by ``make`` was not run in this record.
    6_final     setup SS +4.4 ps, hold FF +6.0 ps (the flow's budgets as sign-off reads them); 107 SLVT cells
                (0.5%); clock latency at SS 387.7 to 461.6 ps, skew 73.9 ps
 
-A first sign-off run on the final with the first second-mending round (both nets drawn again, the ``_02970_`` and
-``net7848`` short) was stopped after its LVS check, which read ``1 shorts: _02970_ to net7848`` (6 of 7 items), so
-that the one-net round could run first.
+A first sign-off run, on a final built from the second mending that drew both nets again (with its short between
+``_02970_`` and ``net7848``), was stopped after its LVS check, which read ``1 shorts: _02970_ to net7848`` (6 of 7
+items), so that the one-net round could run first.
+
+``array-24-routed.png`` is the eighth top's layout (``make picture-array``); ``array-24-repeater-markers.png`` maps
+the 68 markers of the repeater ECO's route after pass 10 over the die (``flow/scripts/marker_map.py``), nearly all at
+tile 0's south-east corner and at the right column's south-west corner.
 
 Sign-off
 --------
@@ -171,8 +176,9 @@ The project's own checks on the same final:
 
 The flat-timing miss lies on the scan pins at the columns' ends: ``scan_in[1:3]`` of tile 0 (flat 10.0 ps faster
 than the model) and ``scan_out[0:3]`` of tiles 7 and 15 (flat up to 10.2 ps slower). The seventh top read at most
-9.3 ps there. The views' output arcs leave out the tile's own port wire, and these pins' top-level loads changed with
-the ECO; the view's error itself was not examined further in this record.
+9.3 ps there. The views' output arcs leave out the tile's own port wire. Of these pins the ECO gave a buffer to
+``g_tile[7].u_tile/scan_out[3]`` alone (21.1 fF before), so the load buffers do not explain the rest; the paths were
+not examined further in this record.
 
 Outcome
 -------
