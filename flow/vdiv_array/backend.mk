@@ -20,12 +20,18 @@ $(ARRAY_OUT)/4_cts.odb: $(ARRAY_OUT)/4_cts.odb.sha
 	@cat $(ARRAY_OUT)/reports/4_cts_summary.txt
 
 # Global route with repair and antenna check
+# vdiv_array_GRT_SLEW_AGAIN=1 repairs slew once more after legalizing, and vdiv_array_GRT_CORNER_ADJUST=1 lowers the
+# room on M3 and M4 at the spine's foot beside the south tiles (global_route.tcl)
+vdiv_array_GRT_SLEW_AGAIN ?= 0
+vdiv_array_GRT_CORNER_ADJUST ?= 0
 $(ARRAY_OUT)/5_1_grt.odb.sha: $(ARRAY_OUT)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/global_route.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/global_route.tcl \
+	    --set=GRT_SLEW_AGAIN=$(vdiv_array_GRT_SLEW_AGAIN) --set=GRT_CORNER_ADJUST=$(vdiv_array_GRT_CORNER_ADJUST)
 
 $(ARRAY_OUT)/5_1_grt.odb: $(ARRAY_OUT)/5_1_grt.odb.sha
 	@echo "== global route vdiv_array"
-	$(call run_array_stage,5_1_grt,$(ARRAY_STAGES)/global_route.tcl)
+	GRT_SLEW_AGAIN=$(vdiv_array_GRT_SLEW_AGAIN) GRT_CORNER_ADJUST=$(vdiv_array_GRT_CORNER_ADJUST) \
+	    $(call run_array_stage,5_1_grt,$(ARRAY_STAGES)/global_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_grt_summary.txt
 	@grep -E '^Total' $(ARRAY_OUT)/reports/5_1_grt_congestion.txt
 

@@ -19,6 +19,42 @@ puts "route: rule taken off $ruled clock nets"
 # Route globally from M2 to M7, clocks on the upper layers only; M8 and M9 carry the supply only
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+# With GRT_CORNER_ADJUST=1, M3 and M4 keep 40% of their room at the spine's foot beside the south tile of each column:
+# from the tile's spine edge 2 um into the spine and from the channel under the tile to 2 um above its south edge.
+# The eighth and ninth tops ended with their last markers there, M3 shorts on the first tracks outside
+# tile 0's south-east corner among the nets that climb from the south band past the tile's first east-edge pins (M4
+# at 26.03 to 26.99 um); the repeater ECO's markers lay at that corner and at the east column's south-west corner
+# (runs/array-24-mended-top.rst). The global route counts that room as a whole cell and sends more nets through it
+# than the pin access leaves tracks for. On the ninth top's clock tree this raised M4's room over the whole die in the
+# global route's count (1,289,334 against 1,027,384) and left setup at -61.0 ps at SS, so it stays off
+# (runs/array-25-ninth-top.rst).
+if {[info exists ::env(GRT_CORNER_ADJUST)] && $::env(GRT_CORNER_ADJUST) eq "1"} {
+    set block [ord::get_db_block]
+    foreach index [list 0 $tiles_per_column] {
+        set inst [$block findInst "g_tile\\\[$index\\\].u_tile"]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst "g_tile\[$index\].u_tile"]
+        }
+        if {$inst eq "NULL"} {
+            error "route: no tile $index for the spine foot's adjustment"
+        }
+        set box [$inst getBBox]
+        set y0 [expr {[ord::dbu_to_microns [$box yMin]] - 1.08}]
+        set y1 [expr {[ord::dbu_to_microns [$box yMin]] + 2.0}]
+        if {$index == 0} {
+            set x0 [ord::dbu_to_microns [$box xMax]]
+            set x1 [expr {$x0 + 2.0}]
+        } else {
+            set x1 [ord::dbu_to_microns [$box xMin]]
+            set x0 [expr {$x1 - 2.0}]
+        }
+        foreach layer {M3 M4} {
+            set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 0.6
+        }
+        puts [format "route: M3 and M4 at 40%% in %.2f %.2f %.2f %.2f um, the spine foot beside tile %d" \
+            $x0 $y0 $x1 $y1 $index]
+    }
+}
 # Stop the congestion iterations after 5 and leave what overflows to the detailed router
 # With the hold buffers of the operand inputs in the south band, 20 extra iterations took 25 minutes without
 # converging, and then the router took the tree's rule off a clock net and began 20 more.
@@ -163,6 +199,36 @@ tee -append -file $out/reports/5_1_grt_congestion.txt [list global_route -end_in
     -congestion_iterations 5 -resistance_aware -verbose]
 check_placement -verbose
 global_connect
+
+# With GRT_SLEW_AGAIN=1, repair slew and capacitance once more on the legalized route, then legalize and route the
+# new cells again. Legalization and the incremental route after the first repair leave long wires on the nets that
+# the first repair buffered or that timing repair resized: on the ninth top's global route, 36 pins over the slew
+# limit at SS on 12 nets (operand registers' QN at x 164 to 168 um, the INVx1 drivers of tiles 0 and 1 in the south
+# band, wire repeaters up the spine), and a second repair left none at that estimate (runs/array-25-ninth-top.rst).
+if {[info exists ::env(GRT_SLEW_AGAIN)] && $::env(GRT_SLEW_AGAIN) eq "1"} {
+    estimate_parasitics -global_routing
+    set_dont_use {*_ASAP7_75t_SL}
+    repair_design -slew_margin 30 -cap_margin 20
+    unset_dont_use {*_ASAP7_75t_SL}
+    set_place_dont_use
+    set held [clock_cells]
+    foreach inst $held {
+        $inst setPlacementStatus FIRM
+    }
+    global_route -start_incremental
+    before_legalize
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    tee -append -file $out/reports/5_1_grt_congestion.txt [list global_route -end_incremental -allow_congestion \
+        -congestion_iterations 5 -resistance_aware -verbose]
+    check_placement -verbose
+    global_connect
+    estimate_parasitics -global_routing
+    puts "route: slew repaired again after legalizing"
+    puts [join [concat [corner_slacks $corners] [clock_balance_lines]] "\n"]
+}
 
 # Repair antennas on the global route
 set antennas [check_antennas -report_file $out/reports/5_1_grt_antennas.txt]
