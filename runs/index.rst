@@ -443,6 +443,34 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 3 / 2 / 19
      - DRC pass (sign-off); 1 M3 short (LVS and routing), 1 routing marker (M4, VDD)
      - -
+   * - ``array-25-ninth-top``, global route with a second slew repair after legalizing (scratch, four threads)
+     - top
+     - global route
+     - -5.0
+     - -5.0
+     - -1.6
+     - 3 / 3 / 12
+     - -
+     - -
+   * - ``array-25-ninth-top``, global route with the second repair and M3 and M4 lowered at the spine's foot
+       (detailed route stopped at its start, not adopted)
+     - top
+     - global route
+     - -61.0
+     - -
+     - -27.8
+     - 6 / 11 / 36
+     - -
+     - -
+   * - ``array-25-ninth-top``, ninth top: both levels rebuilt from an empty build folder through make (5d4b898)
+     - top
+     - GDS, sign-off
+     - +16.6 (sign-off)
+     - 0
+     - +6.2
+     - 3 / 1 / 5
+     - DRC pass (sign-off); 2 M3 shorts (LVS and routing), 1 M4 spacing to tile 0, 1 M4 corner spacing (VSS)
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;
