@@ -251,12 +251,14 @@ $(eval $(call block_rules,tile,vdiv_tile))
 
 include flow/vdiv_array/rules.mk
 include flow/vdiv_array/backend.mk
+include flow/views.mk
 include scripts/checks.mk
 include tests/ci.mk
 
 # Project targets
+# Every hand-off view of both levels (flow/views.mk)
 .PHONY: views
-views: abstract-tile
+views: views-tile views-array
 
 
 # Rebuild both levels to GDS, sign them off and run the project's own checks

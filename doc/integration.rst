@@ -16,10 +16,10 @@ Views
      - File
    * - Top GDS, with the tiles merged in
      - ``make gds-array``
-     - ``build/vdiv_array/final.gds``
+     - ``build/vdiv_array/views/vdiv_array.gds``
    * - Tile GDS
      - ``make gds-tile``
-     - ``build/vdiv_tile/final.gds``
+     - ``build/vdiv_tile/views/vdiv_tile.gds``
    * - Tile LEF
      - ``make views``
      - ``build/vdiv_tile/views/vdiv_tile.lef``
@@ -29,9 +29,27 @@ Views
    * - Pin order of the tile
      - ``make views``
      - ``build/vdiv_tile/views/vdiv_tile.pins``
-   * - Netlists, SPEF and SDC of each level
+   * - Netlist of each level
      - ``make views``
-     - ``build/<level>/views/``
+     - ``build/<level>/views/<level>.v``
+   * - SPEF of each level at SS, TT and FF
+     - ``make views``
+     - ``build/<level>/views/<level>_{SS,TT,FF}.spef``
+   * - SDC of each level in functional and shift mode
+     - ``make views``
+     - ``build/<level>/views/<level>.{func,shift}.sdc``
+
+``make views`` builds every view of both levels, and ``make views-tile`` those of the tile alone. The kit has one set
+of extraction rules, so the three SPEF files of a level are equal.
+
+Each SDC holds the level's constraints in its mode as OpenSTA reads them on the final layout with the clock tree
+built, and sources no other file. Its clocks are propagated, and its port delays count from the clock pin of the
+register nearest the mean clock arrival. Times are in ps and capacitances in fF, as in the kit's Liberty. To time the
+array, you read the tile's Liberty and the kit's RVT cells beside the LVT and SLVT ones. In shift mode every clock gate
+is held open, and OpenSTA then passes no rising edge through the kit's clock gate cells. If you time shift mode in
+OpenSTA, remove the condition ``(ENA) + (!ENA * SE)`` from the falling arc of ``CLK`` to ``GCLK`` in their Liberty, as
+sign-off does, or every register behind a gate goes untimed. ``build/<level>/reports/sdc_{func,shift}.txt`` gives each
+SDC's worst paths at SS in a plain OpenSTA session.
 
 Each Liberty view is written in an OpenROAD session that loads only its own corner, from an SDC without a driving
 cell, because a session with several corners gives every view the slow corner's clock to output.
@@ -39,9 +57,9 @@ cell, because a session with several corners gives every view the slow corner's 
 Placement
 ---------
 
-The array is about 262 x 410 um (the exact die is in ``runs/``). Operands enter on the south edge, next to the
-register file, and results leave on the north edge. Issue control, the register port, resets and the test pins enter
-on the west edge. The clock enters at the middle of the south edge.
+The array is 250.440 x 397.440 um. Operands enter on the south edge, next to the register file, and results leave on
+the north edge. Issue control, the register port, resets and the test pins enter on the west edge. The clock enters
+at the middle of the south edge.
 
 The north-east corner of the array, one tile wide and half a tile tall, holds no cell and no signal wire on any layer.
 It is kept for the core's thermal sensor and process monitor. The array's power grid crosses it.
