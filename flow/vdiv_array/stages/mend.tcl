@@ -251,6 +251,9 @@ if {[llength $mended]} {
         close $handle
     }
     lappend lines [format "%-22s %d" router_violations $after]
+} else {
+    # Keep the route as it is, with its markers, so that a second round reads its count
+    lappend lines [format "%-22s %d" router_violations $markers]
 }
 set handle [open $out/reports/${stage_out}_summary.txt w]
 puts $handle [join $lines "\n"]
