@@ -475,6 +475,7 @@
     bit accept;
     bit transfer;
     bit kill;
+    bit flushed;
     int outstanding_before;
     edge_count++;
     in_reset = !rst_n || core_reset_since_edge;
@@ -483,6 +484,9 @@
     transfer = res_valid && res_ready;
     kill = iss_kill;
     outstanding_before = pending.size();
+
+    // A kill before the logic leaves a core reset is flushed by that reset and starts no hold-off
+    flushed = !test_mode && edge_count < core_release_edge + RELEASE_LOGIC;
 
     // Check the control outputs in and after reset
     if (started && in_reset && (iss_ready !== 1'b0 || res_valid !== 1'b0))
@@ -544,13 +548,13 @@
         discarded_total += pending.size();
         pending.delete();
       end
-      kill_pending = kill;
+      kill_pending = kill && !flushed;
       if (accept) begin
         record_accept(outstanding_before);
         count_low[OPS]++;
         count_high[OPS]++;
       end
-      if (kill) begin
+      if (kill && !flushed) begin
         kill_retires();
         last_kill_edge = edge_count;
         kills_since_release++;

@@ -861,6 +861,127 @@
     drain();
   endtask
 
+  // Pick a divide of a format with no fast slot
+  function automatic int pick_divide(input int fmt);
+    int line;
+    line = pick(fmt, 0);
+    for (int n = 0; n < 200 && lines[line][4184]; n++) line = pick(fmt, 0);
+    if (lines[line][4184]) fail($sformatf("no %s divide found", format_name(fmt)));
+    return line;
+  endfunction
+
+  // Wait for each outstanding result in turn; one that does not come within the limit fails
+  task automatic collect_results(input int limit, input string what);
+    int delivered;
+    int waited;
+    while (pending.size() > 0) begin
+      delivered = delivered_total;
+      waited = 0;
+      while (delivered_total == delivered && pending.size() > 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: no result for tag %0d within %0d cycles", what, pending[0].tag, limit));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Pulse iss_kill at one edge around a core reset that holds rst_n low for one to three edges, then issue from
+  // the first acceptance after the release. Edge 0 is the first edge after rst_n falls. The reset flushes the
+  // kill, so iss_ready rises at the sixth edge after the release and every operation returns its own result.
+  task automatic kill_around_reset(input int kill_edge, input int low_edges, output bit passed);
+    string what;
+    int first_errors;
+    int zero_edge;
+    int accept_edge;
+    int limit;
+    int line;
+    real fall;
+    real rise;
+    what = $sformatf("kill at edge %0d, rst_n low for %0d edges", kill_edge, low_edges);
+    if (low_edges == 1) what = $sformatf("kill at edge %0d, rst_n low for one edge", kill_edge);
+    $display("resets: %s", what);
+    first_errors = errors;
+    ready_policy = 0;
+    limit = 2 * expected_latency(2, 0) + 20;
+    accept_edge = low_edges + RELEASE_READY;
+    fall = period_ns * (0.05 + 0.1 * ($urandom % 4));
+    rise = period_ns * (0.05 + 0.1 * ($urandom % 4));
+    line = pick_divide(2);
+    repeat (12) @(negedge clk);
+    zero_edge = edge_count + 2;
+
+    // Drive the kill, the reset and the first operation, one falling edge before each edge from -1
+    for (int e = -1; e < accept_edge; e++) begin
+      iss_kill = e == kill_edge;
+      if (e >= 1 && iss_ready !== 1'b0)
+        fail($sformatf("%s: iss_ready high at edge %0d, before the seventh edge after the release (edge %0d)", what,
+                       e, accept_edge));
+      if (e == low_edges + 1) present(line);
+      if (e == 0) begin
+        #(fall);
+        rst_n = 0;
+      end
+      if (e == low_edges) begin
+        #(rise);
+        rst_n = 1;
+      end
+      @(negedge clk);
+    end
+    iss_kill = 0;
+
+    // Expect iss_ready from the sixth edge after the release and the acceptance at the seventh
+    if (iss_ready !== 1'b1) fail($sformatf("%s: iss_ready low after the sixth edge after the release", what));
+    @(negedge clk);
+    if (!drive_taken) begin
+      fail($sformatf("%s: first operation not accepted at the seventh edge after the release", what));
+      wait_taken();
+    end else if (drive_taken_edge != zero_edge + accept_edge) begin
+      fail($sformatf("%s: first operation accepted at edge %0d, expected %0d", what, drive_taken_edge - zero_edge,
+                     accept_edge));
+    end
+
+    // Issue three more binary64 divides, then a binary16 and a binary32 operation
+    for (int i = 0; i < 5 && errors == first_errors; i++) offer(i < 3 ? pick_divide(2) : pick(i - 3, 0));
+    withdraw();
+    if (errors == first_errors) collect_results(limit, what);
+    passed = errors == first_errors;
+    if (passed) return;
+
+    // Flush what is left with a core reset, so that the next case starts idle
+    $display("resets: %s failed, flushed with a core reset", what);
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 0;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    repeat (10) @(negedge clk);
+  endtask
+
+  // Kill at each edge from the one before the core reset's assertion to the second after it, under resets of
+  // one, two and three edges
+  task automatic run_reset_kills();
+    int cases;
+    int failed;
+    bit passed;
+    cases = 0;
+    failed = 0;
+    ready_policy = 0;
+    @(negedge clk);
+    drain();
+    for (int low_edges = 1; low_edges <= 3; low_edges++) begin
+      for (int kill_edge = -1; kill_edge <= 2; kill_edge++) begin
+        kill_around_reset(kill_edge, low_edges, passed);
+        cases++;
+        if (!passed) failed++;
+      end
+    end
+    $display("resets: kill around a short core reset, %0d of %0d cases passed", cases - failed, cases);
+  endtask
+
   // Each reset alone, in mid-traffic
   task automatic run_resets();
     int first;
@@ -1019,6 +1140,10 @@
     offer(pick(1, 0));
     withdraw();
     drain();
+    check_counters();
+
+    // A kill just before or during a short core reset is flushed by it
+    run_reset_kills();
     check_counters();
   endtask
 

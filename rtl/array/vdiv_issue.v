@@ -226,7 +226,8 @@ module vdiv_issue #(
     // clears the credits at K, and the tag FIFO and the result unit's arrived bits at K+1, and tile j
     // of a column drops its operations at K+2+j. The result unit ignores out_valid at K+1 to K+9, and
     // iss_ready is low until edge K+9, so the first acceptance after the kill is at K+10. A new kill
-    // restarts it.
+    // restarts it. A core reset ends it, since the tiles drop a kill that is still in the columns on
+    // their reset.
     always @* begin
         holdoff_next = holdoff;
         if (holdoff != 4'd0)

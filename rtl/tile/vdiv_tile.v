@@ -36,14 +36,17 @@ module vdiv_tile (
 
     assign unused_scan = scan_in;
 
-    // Register the chain and reset pins, clocking them only when a pin changes
+    // Register the chain and reset pins, clocking them only when a pin changes. The reset clears the
+    // kill, so that a kill taken before a reset does not reach the tiles above after it.
     reg  rst_q;
     reg  kill_q;
     reg  mode_q;
+    wire kill_next;
     wire pin_change;
     wire pin_clk;
 
-    assign pin_change = (in_rst ^ rst_q) | (kill_in ^ kill_q) | (mode_in ^ mode_q);
+    assign kill_next = kill_in & ~in_rst;
+    assign pin_change = (in_rst ^ rst_q) | (kill_next ^ kill_q) | (mode_in ^ mode_q);
 
     vdiv_clock_gate u_gate_pin (
         .clk         (clk),
@@ -54,7 +57,7 @@ module vdiv_tile (
 
     always @(posedge pin_clk) begin
         rst_q <= in_rst;
-        kill_q <= kill_in;
+        kill_q <= kill_next;
         mode_q <= mode_in;
     end
 

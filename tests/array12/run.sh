@@ -19,8 +19,8 @@ verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERO
     { tail -20 "$OUT/build.log"; exit 1; }
 
 # Run each test, or those named in TESTS; a run passes when its last line is BENCH PASS
-TESTS=${TESTS:-stream hold vectors pass}
-declare -A SEEDS=([stream]=21 [hold]=22 [vectors]=23 [pass]=24)
+TESTS=${TESTS:-stream hold vectors pass resets}
+declare -A SEEDS=([stream]=21 [hold]=22 [vectors]=23 [pass]=24 [resets]=25)
 failed=0
 for name in $TESTS; do
     test="$name +seed=${SEEDS[$name]:-1}"

@@ -336,6 +336,7 @@ module vdiv_array12_tb;
       "hold": names = {"rand_b64", "rand_b32", "rand_b16", "mixed"};
       "vectors": names = {"specials", "mixed", "rand_b64", "rand_b32", "rand_b16"};
       "pass": names = {"rand_b64", "rand_b32", "rand_b16"};
+      "resets": names = {"rand_b64", "rand_b32", "rand_b16"};
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     foreach (names[i]) load_cases(names[i]);
@@ -348,6 +349,7 @@ module vdiv_array12_tb;
       "hold": run_hold12();
       "vectors": run_vectors12();
       "pass": run_pass12();
+      "resets": run_reset_kills();
       default: ;
     endcase
     finish_run();
