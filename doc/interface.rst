@@ -241,15 +241,23 @@ Issue, latency and throughput
 The latency is the number of cycles from the acceptance edge to the edge at which ``res_valid`` rises, with
 ``res_ready`` high and no older result waiting. It is the same for divide and square root.
 
-``iss_ready`` is a register output. It is high only when all of these hold:
+``iss_ready`` is a register output. It is high exactly when all of these hold:
 
-* neither reset is in progress for the core, and the core reset has been released (see `Resets`_),
+* the core reset is not in progress and has been released (see `Resets`_),
 * fewer than two operations are outstanding (see `Credits`_),
 * at least N+2 cycles of the previous operation's format have passed since its acceptance, so that an operation
   accepted at edge 0 allows the next one at edge N+2 at the earliest,
-* no kill hold-off is running (see `Kill`_).
+* no kill hold-off is running (see `Kill`_),
+* in a build with fewer than 16 tiles, no second pass is waiting to start, and at least N+2 cycles have passed since
+  the last one started (see below).
 
 ``iss_ready`` never depends on ``iss_valid`` in the same cycle.
+
+With fewer than 16 tiles (``CONFIG``), tiles 0 to 3 compute slots 12 to 15 in a second pass. It starts at edge N+2,
+or at the first later edge at which the result register is free to load (``res_valid`` low or ``res_ready`` high).
+The result loads N+5 edges after the second pass starts, or 4 edges after when slots 12 to 15 hold only special or
+masked-off elements, so the latency is 2N+7 or N+6. The next operation is accepted no earlier than N+2 edges after
+the second pass starts, which makes the issue interval 2(N+2). A kill cancels a second pass that has not started.
 
 Credits
 ~~~~~~~
@@ -264,8 +272,8 @@ Early retirement
 
 An element retires early when its operands are special: for divide, ``a`` or ``b`` is zero, infinite or a NaN; for
 square root, ``a`` is zero, infinite, a NaN or below zero; or the operation has a reserved code. Subnormal operands
-are not special. An operation whose active elements are all special or masked off completes in 4 cycles instead of
-N+5, but its result never leaves ahead of an older operation's result.
+are not special. With 16 tiles, an operation whose active elements are all special or masked off completes in 4
+cycles instead of N+5, but its result never leaves ahead of an older operation's result.
 
 Kill
 ----
@@ -298,6 +306,8 @@ accepted at edge K+10 at the earliest. A kill does not restart the issue-interva
 after it is also no earlier than N+2 cycles after the previous acceptance. Results of discarded operations never
 appear. Both credits return at edge K, and a transfer at edge K+1 returns none.
 The kill reaches the tiles through a registered chain, one tile per cycle, and the hold-off covers its length.
+A core reset ends the hold-off and clears the chain, so after a core reset the first acceptance is at the seventh
+edge after the release of ``rst_n`` (see `Resets`_), whatever kill came before it.
 
 Resets
 ------
@@ -316,12 +326,16 @@ The two resets are independent. Each one alone does the following.
        A register access that the core performs at the first or second edge takes effect whole before the mode
        register and counters clear. The core may take in an operation offered at the first edge, although the port
        completes no transfer. It is flushed with the rest, but an ``OPS_ACCEPTED`` read at the first or second edge
-       may include it. The register-port handshake is not reset: an acknowledge already raised stays
-       high until its request falls.
+       may include it. At those two edges ``OPS_ACCEPTED``, ``ISSUE_STALL_CYCLES`` and ``RESULT_STALL_CYCLES`` count
+       from the core logic's own ready and valid, which still run, not from the gated ports. ``rst_n`` needs no
+       minimum assertion time, because the synchronizer turns any assertion into a full reset of the core logic.
+       The register-port handshake is not reset: an acknowledge already raised stays high until its request falls.
    * - ``rst_n`` released
-     - The core logic leaves reset at the fifth ``clk`` edge after the release. ``iss_ready`` rises at the sixth, so
-       the first operation is accepted at the seventh. A register request that arrived during the core reset is
-       served after the release.
+     - The core logic leaves reset at the fifth ``clk`` edge after the release, which is its first normal edge. A
+       kill there is counted and starts a hold-off, and an operation offered there counts in
+       ``ISSUE_STALL_CYCLES``. Unless such a kill holds it off, ``iss_ready`` rises at the sixth edge, so the first
+       operation is accepted at the seventh.
+       A register request that arrived during the core reset is served after the release.
    * - ``reg_rst_n`` asserted
      - ``reg_ack`` falls at once. The handshake ends, and both sides of it clear from the third edge of their own
        clock after the assertion. Hold ``reg_rst_n`` low for at least three ``reg_clk`` cycles, or the core side can
@@ -354,9 +368,11 @@ The register port uses a four-phase handshake on ``reg_clk``:
 #. You lower ``reg_req``. The address and data may change from here on.
 #. The array lowers ``reg_ack``. You may raise the next request at the next edge.
 
-An access takes about four ``reg_clk`` cycles and two ``clk`` cycles in each direction. The request and the
-acknowledge cross between the clocks through two-flop synchronizers. Every access is acknowledged, including one to an
-undefined address.
+At the rated clocks, while the core logic is out of reset, ``reg_ack`` rises at the third or fourth ``reg_clk`` edge
+after the edge that first samples ``reg_req`` high, and falls as long after ``reg_req`` falls. The request and the
+acknowledge cross between the clocks through two-flop synchronizers, so the handshake does not depend on the ratio
+of the two clocks. Its timing is closed for ``reg_clk`` up to 225 MHz. Every access is acknowledged, including one
+to an undefined address.
 
 Registers
 ---------
@@ -395,8 +411,9 @@ All registers are 32 bits wide and live in the core domain.
      - ``ELEMENTS_RETIRED_EARLY``
      - read/write
      - 0
-     - Active elements that retired early. The counter moves two edges after the tile reports them with its
-       ``out_valid`` pulse. A report that arrives during a kill hold-off, or at a kill's own edge, is not counted.
+     - Active elements that retired early. With 16 tiles, the early elements of a 64-bit slot whose active elements
+       all retire early move the counter at edge 6, and those of any other slot at edge N+7. A report that arrives
+       during a kill hold-off, or at a kill's own edge, is not counted.
    * - 0x13
      - ``ISSUE_STALL_CYCLES``
      - read/write
@@ -423,5 +440,6 @@ on results.
 Hand-off views
 --------------
 
-The tile's pin order, its LEF and its Liberty models at SS, TT and FF are built by ``make views``. The models carry
-the tile's clock insertion delay.
+``make views`` builds every hand-off view of both levels: the GDS, netlist, SPEF and SDC of each, and the tile's LEF,
+pin order and Liberty models at SS, TT and FF. The models carry the tile's clock insertion delay. The integration
+notes list each file in their section Views.

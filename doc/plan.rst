@@ -220,8 +220,8 @@ Units
   the mode register and the event counters in the core domain.
 * Second pass, generate-guarded, only in a build with fewer than 16 tiles. Tiles 0 to 3 then compute slots 12 to 15
   after the first pass, once the result register is free to load (``res_valid`` low, or ``res_ready`` high at that
-  edge). The first pass's slots load into the result register as they complete, and ``res_valid`` rises when the second pass's slots join them. Latency is then 2N+7 (35, 21 and 15
-  cycles) and the issue interval doubles.
+  edge). The first pass's slots load into the result register as they complete, and ``res_valid`` rises when the
+  second pass's slots join them. Latency is then 2N+7 (35, 21 and 15 cycles) and the issue interval doubles.
 
 Result load decision
 ~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +265,7 @@ The tile is a rectangle twice as wide as tall, at 58% utilization, routed on M1 
 
 where 1.15 allows for scan, the clock tree and repair buffers. About 20,000 cells at about 0.1 um2 each give about
 90 x 45 um. The flow measures the growth on the tile itself (1.13) and snaps the height to a multiple of 2.16 um,
-so that abutted tiles share their VSS rail and their M4 pin tracks line up. The present RTL gives 85.320 x 43.200 um,
+so that abutted tiles share their VSS rail and their M4 pin tracks line up. The present RTL gives 84.888 x 43.200 um,
 160 rows.
 
 The data pins face the spine on the east edge (the west column is placed R0 and the east column MY), on M4. The chain
@@ -331,7 +331,7 @@ their counter. The tag FIFO's entries and write pointer, which the accepted tran
 Die
 ~~~
 
-The flow computes the die from the tile's abstract view (85.32 x 43.2 um):
+The flow computes the die from the tile's abstract view (84.888 x 43.2 um):
 
 .. list-table::
    :header-rows: 1
@@ -340,13 +340,13 @@ The flow computes the die from the tile's abstract view (85.32 x 43.2 um):
      - Parts
      - Size
    * - Width
-     - west channel 4.32, west column 85.32, spine 72.024, east column 85.32, east channel 4.32
-     - 251.304 um
+     - west channel 4.32, west column 84.888, spine 72.024, east column 84.888, east channel 4.32
+     - 250.440 um
    * - Height
      - south band 25.92, eight tiles of 43.2, pocket and keep-out row 21.6, north channel 4.32
      - 397.440 um
 
-The keep-out is 85.32 x 21.6 um at (161.664, 375.84), which leaves a channel of 4.32 um between it and tile 15. Every
+The keep-out is 84.888 x 21.6 um at (161.232, 375.84), which leaves a channel of 4.32 um between it and tile 15. Every
 channel is 4.32 um, against the limit of 10 um.
 
 Clocks
