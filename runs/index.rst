@@ -471,6 +471,24 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 3 / 1 / 5
      - DRC pass (sign-off); 2 M3 shorts (LVS and routing), 1 M4 spacing to tile 0, 1 M4 corner spacing (VSS)
      - -
+   * - ``array-26-tenth-top``, tile with the kill register cleared on reset (2373309)
+     - tile
+     - GDS, sign-off
+     - +20.0 (sign-off)
+     - 0
+     - +4.5
+     - 0
+     - SIGNOFF PASS
+     - 2,213.9
+   * - ``array-26-tenth-top``, tenth top: both levels rebuilt through make after the repair (2373309)
+     - top
+     - GDS, sign-off
+     - +21.9 (sign-off)
+     - 0
+     - +7.1
+     - 4 / 7 / 18
+     - DRC and LVS pass (sign-off); 0 router violations; 1 M4 corner spacing (VSS) in sign-off's routing check
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;
