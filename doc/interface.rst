@@ -327,8 +327,9 @@ The two resets are independent. Each one alone does the following.
        register and counters clear. The core may take in an operation offered at the first edge, although the port
        completes no transfer. It is flushed with the rest, but an ``OPS_ACCEPTED`` read at the first or second edge
        may include it. At those two edges ``OPS_ACCEPTED``, ``ISSUE_STALL_CYCLES`` and ``RESULT_STALL_CYCLES`` count
-       from the core logic's own ready and valid, which still run, not from the gated ports. ``rst_n`` needs no
-       minimum assertion time, because the synchronizer turns any assertion into a full reset of the core logic.
+       from the core logic's own ready and valid, which still run, not from the gated ports. Hold ``rst_n`` low
+       across at least one rising edge of ``clk``; the synchronizer then turns the assertion into a full reset of the
+       core logic.
        The register-port handshake is not reset: an acknowledge already raised stays high until its request falls.
    * - ``rst_n`` released
      - The core logic leaves reset at the fifth ``clk`` edge after the release, which is its first normal edge. A
@@ -412,8 +413,9 @@ All registers are 32 bits wide and live in the core domain.
      - read/write
      - 0
      - Active elements that retired early. With 16 tiles, the early elements of a 64-bit slot whose active elements
-       all retire early move the counter at edge 6, and those of any other slot at edge N+7. A report that arrives
-       during a kill hold-off, or at a kill's own edge, is not counted.
+       all retire early move the counter at edge 6, and those of any other slot at edge N+7. After a kill at edge K,
+       the early elements of operations accepted at or before edge K are counted only if they move the counter at
+       edge K+1 or earlier.
    * - 0x13
      - ``ISSUE_STALL_CYCLES``
      - read/write
