@@ -33,7 +33,12 @@ proc setting {name {default ""}} {
 # read every port path about 440 ps off (-445.3 ps setup, -420.4 ps hold at SS).
 proc constrain {sdc} {
     set ::clock_tree_built 1
-    read_sdc $sdc
+    trace add execution source leave fix_references
+    set failed [catch {read_sdc $sdc} message]
+    trace remove execution source leave fix_references
+    if {$failed} {
+        error $message
+    }
     set_propagated_clock [all_clocks]
     suppress_msg 1521
     foreach inst [get_cells -hierarchical *] {
@@ -42,6 +47,73 @@ proc constrain {sdc} {
         if {[sta::pin_sim_logic_value $enable] eq "1"} {
             set_logic_dc $enable
         }
+    }
+}
+
+# The port budgets' reference registers
+# The SDC places each clock's port budgets at the register nearest its registers' mean clock arrival
+# (at_mean_arrival). Through the models, only the top's registers and the tiles' clock pins count into that mean;
+# flat, every register inside the tiles counts too, so the flat view chose another register, whose clock came 24 ps
+# later at SS on the tenth top, and every path between a port and a tile pin (the scan chains' ends) read that much
+# apart although the tile model was not at fault. So the model view records the registers that it chose, and the
+# flat view is held to the same ones (fixed_references): each path is then timed against the same constraint in both
+# views. A clock that the model view did not record, or a register that the flat view lacks, stops the run.
+proc record_references {path} {
+    set handle [open $path w]
+    set count 0
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        set clock [lindex [split $key ,] 0]
+        puts $handle "$clock\t[sta::get_full_name $::clock_arrival::chosen($key)]"
+        incr count
+    }
+    close $handle
+    if {!$count} {
+        error "the model view chose no reference register"
+    }
+    puts "flat: model view, $count reference registers recorded in $path"
+}
+
+proc read_references {path} {
+    set handle [open $path]
+    set number 0
+    set ::fixed_references {}
+    while {[gets $handle line] >= 0} {
+        incr number
+        set fields [split $line \t]
+        if {[llength $fields] != 2 || [lindex $fields 0] eq "" || [lindex $fields 1] eq ""} {
+            close $handle
+            error "$path:$number: unparsed line: [string range $line 0 79]"
+        }
+        dict set ::fixed_references {*}$fields
+    }
+    close $handle
+    if {![dict size $::fixed_references]} {
+        error "$path: no reference register"
+    }
+}
+
+# After the SDC sources the sign-off helpers, replace at_mean_arrival by the recorded registers in the flat view
+proc fix_references {args} {
+    if {![info exists ::fixed_references] || [info procs ::at_mean_arrival] eq ""} {
+        return
+    }
+    if {[info procs ::flat_own_mean_arrival] ne ""} {
+        rename ::flat_own_mean_arrival ""
+    }
+    rename ::at_mean_arrival ::flat_own_mean_arrival
+    proc ::at_mean_arrival {clock} {
+        if {![dict exists $::fixed_references $clock]} {
+            error "flat view: no recorded reference register for clock $clock"
+        }
+        set name [dict get $::fixed_references $clock]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "flat view: reference register $name of clock $clock not found"
+        }
+        set own [lindex [::flat_own_mean_arrival $clock] end]
+        puts "flat: flat view, port budgets of $clock at $name, as in the model view\
+            (the flat view's own mean arrival would give [sta::get_full_name $own])"
+        return [list -clock $clock -reference_pin $pin]
     }
 }
 
@@ -253,6 +325,7 @@ proc model_view {} {
         read_spef [setting FLAT_TOP_SPEF]
     }
     constrain [setting FLAT_SDC]
+    record_references [file rootname [setting FLAT_TABLE]]_references.tsv
     puts "flat: model view, [llength [get_cells *]] top cells, [llength $tiles] tiles"
     set model [boundary_slacks [compared_tiles $tiles] model]
     puts [format "flat: model view worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
@@ -332,7 +405,7 @@ proc measure {} {
     }
 
     # Time the top through the tile's model in a separate session
-    file delete -force $table
+    file delete -force $table [file rootname $table]_references.tsv
     file mkdir [file dirname $table]
     if {[catch {exec env FLAT_VIEW=model [info nameofexecutable] -no_init -no_splash -exit [info script] \
             >@ stdout 2>@ stderr} message]} {
@@ -359,6 +432,7 @@ proc measure {} {
         }
         report_parasitic_annotation
     }
+    read_references [file rootname $table]_references.tsv
     constrain $sdc
     puts "flat: flat view, [llength [get_cells -hierarchical *]] cells, [llength $tiles] tiles"
     set flat [boundary_slacks [compared_tiles $tiles] flat]
