@@ -20,24 +20,29 @@ $(ARRAY_OUT)/4_cts.odb: $(ARRAY_OUT)/4_cts.odb.sha
 	@cat $(ARRAY_OUT)/reports/4_cts_summary.txt
 
 # Global route with repair and antenna check
-# vdiv_array_GRT_SLEW_AGAIN=1 repairs slew once more after legalizing, and vdiv_array_GRT_CORNER_ADJUST=1 lowers the
-# room on M3 and M4 at the spine's foot beside the south tiles (global_route.tcl)
-vdiv_array_GRT_SLEW_AGAIN ?= 0
+# vdiv_array_GRT_SLEW_AGAIN=1 repairs slew once more after legalizing, vdiv_array_GRT_SLEW_REPEATERS=1 then gives the
+# nets still near the slew limit a repeater each, and vdiv_array_GRT_CORNER_ADJUST=1 lowers the room on M3 and M4 at
+# the spine's foot beside the south tiles (global_route.tcl). The first two are on since the eleventh top
+# (runs/array-27-eleventh-top.rst): every top before it left 53 to 466 pins over the slew limit in sign-off.
+vdiv_array_GRT_SLEW_AGAIN ?= 1
+vdiv_array_GRT_SLEW_REPEATERS ?= 1
 vdiv_array_GRT_CORNER_ADJUST ?= 0
 $(ARRAY_OUT)/5_1_grt.odb.sha: $(ARRAY_OUT)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/global_route.tcl \
-	    --set=GRT_SLEW_AGAIN=$(vdiv_array_GRT_SLEW_AGAIN) --set=GRT_CORNER_ADJUST=$(vdiv_array_GRT_CORNER_ADJUST)
+	    --set=GRT_SLEW_AGAIN=$(vdiv_array_GRT_SLEW_AGAIN) --set=GRT_SLEW_REPEATERS=$(vdiv_array_GRT_SLEW_REPEATERS) \
+	    --set=GRT_CORNER_ADJUST=$(vdiv_array_GRT_CORNER_ADJUST)
 
 $(ARRAY_OUT)/5_1_grt.odb: $(ARRAY_OUT)/5_1_grt.odb.sha
 	@echo "== global route vdiv_array"
-	GRT_SLEW_AGAIN=$(vdiv_array_GRT_SLEW_AGAIN) GRT_CORNER_ADJUST=$(vdiv_array_GRT_CORNER_ADJUST) \
+	GRT_SLEW_AGAIN=$(vdiv_array_GRT_SLEW_AGAIN) GRT_SLEW_REPEATERS=$(vdiv_array_GRT_SLEW_REPEATERS) \
+	    GRT_CORNER_ADJUST=$(vdiv_array_GRT_CORNER_ADJUST) \
 	    $(call run_array_stage,5_1_grt,$(ARRAY_STAGES)/global_route.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_grt_summary.txt
 	@grep -E '^Total' $(ARRAY_OUT)/reports/5_1_grt_congestion.txt
 
 # Detailed route
 $(ARRAY_OUT)/5_route.odb.sha: $(ARRAY_OUT)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/route.tcl
+	@$(STAMP) $@ $< $(ARRAY_BACKEND_COMMON) $(ARRAY_STAGES)/route.tcl $(ARRAY_STAGES)/grid_vias.tcl
 
 $(ARRAY_OUT)/5_route.odb: $(ARRAY_OUT)/5_route.odb.sha
 	@echo "== detailed route vdiv_array"
@@ -65,19 +70,24 @@ $(ARRAY_OUT)/5_1_mend.odb: $(ARRAY_OUT)/5_1_mend.odb.sha
 # of each marker away from the tiles' edges and draws the nets at it again; at the M3 short in tile 0's south-east
 # corner on the trial ECO of the seventh top, that left 11 markers where the round without it left 1
 # (runs/array-24-mended-top.rst), so it is empty by default. vdiv_array_MEND2_ONE_NET=1 draws again only the net
-# of each marker whose pins span the larger box, and the other keeps its wire.
+# of each marker whose pins span the larger box, and the other keeps its wire. vdiv_array_MEND2_SUPPLY_CHECK=1 runs
+# the router's checker over the whole die first and takes its markers between a signal net and a supply net as well,
+# each with a keep-out, then checks again after its route (mend.tcl).
 vdiv_array_MEND2_PASSES ?= 10
 vdiv_array_MEND2_KEEPOUTS ?=
 vdiv_array_MEND2_ONE_NET ?= 1
+vdiv_array_MEND2_SUPPLY_CHECK ?= 1
 $(ARRAY_OUT)/5_1_mend2.odb.sha: $(ARRAY_OUT)/5_1_mend.odb $(ARRAY_OUT)/5_route.odb $(ARRAY_OUT)/5_1_eco.odb FORCE
 	@$(STAMP) $@ $< $(ARRAY_OUT)/5_route.odb $(ARRAY_OUT)/5_1_eco.odb $(ARRAY_BACKEND_COMMON) \
 	    $(ARRAY_STAGES)/mend.tcl $(ARRAY_STAGES)/edge_bars.tcl --set=MEND2_PASSES=$(vdiv_array_MEND2_PASSES) \
-	    --set=MEND2_KEEPOUTS=$(vdiv_array_MEND2_KEEPOUTS) --set=MEND2_ONE_NET=$(vdiv_array_MEND2_ONE_NET)
+	    --set=MEND2_KEEPOUTS=$(vdiv_array_MEND2_KEEPOUTS) --set=MEND2_ONE_NET=$(vdiv_array_MEND2_ONE_NET) \
+	    --set=MEND2_SUPPLY_CHECK=$(vdiv_array_MEND2_SUPPLY_CHECK)
 
 $(ARRAY_OUT)/5_1_mend2.odb: $(ARRAY_OUT)/5_1_mend2.odb.sha
 	@echo "== second route mending vdiv_array"
 	STAGE_IN=5_1_mend MEND_OUT=5_1_mend2 GUIDES_FROM=5_route MEND_PASSES="$(vdiv_array_MEND2_PASSES)" \
 	    MEND_KEEPOUTS="$(vdiv_array_MEND2_KEEPOUTS)" MEND_ONE_NET="$(vdiv_array_MEND2_ONE_NET)" \
+	    MEND_SUPPLY_CHECK="$(vdiv_array_MEND2_SUPPLY_CHECK)" \
 	    $(call run_array_stage,5_1_mend2,$(ARRAY_STAGES)/mend.tcl)
 	@cat $(ARRAY_OUT)/reports/5_1_mend2_summary.txt
 

@@ -230,6 +230,56 @@ if {[info exists ::env(GRT_SLEW_AGAIN)] && $::env(GRT_SLEW_AGAIN) eq "1"} {
     puts [join [concat [corner_slacks $corners] [clock_balance_lines]] "\n"]
 }
 
+# With GRT_SLEW_REPEATERS=1, give each net with a load still over 290 ps of slew at SS on this estimate a repeater
+# halfway to its farthest such load (add_slew_repeaters, backend.tcl, one round a pass), then legalize and route the
+# new cells again, for up to two passes. repair_design leaves such loads where one buffer drives a far cluster: on the
+# tenth top's global route, a BUFx24 wire repeater at (96, 33) um drove the scan enable pins of 20 register-port
+# registers at (5 to 14, 6 to 12) um, 423 ps at count[10]_reg/SE on this estimate and 421 ps once the detailed route
+# was extracted (runs/array-27-eleventh-top.rst). 28 of the 53 pins over the limit in sign-off were such scan enable
+# pins, and the others operand registers' QN outputs and tile operand inputs on 60 to 75 um wires. The target keeps
+# 30 ps under the SDC's 320 ps for the detailed route.
+set grt_slew_target_ps 290
+set sdc_slew_limit_ps 320
+if {[info exists ::env(GRT_SLEW_REPEATERS)] && $::env(GRT_SLEW_REPEATERS) eq "1"} {
+    set body [info body add_slew_repeaters]
+    if {![regsub {\$round < 4} $body {$round < 1} body]} {
+        error "route: no round limit in add_slew_repeaters"
+    }
+    proc grt_slew_repeaters [info args add_slew_repeaters] $body
+    # The repeaters go in before the incremental route starts, as repair_design's buffers do above: inserted during it,
+    # the timer's update routed each new net at once, which stopped on congestion (GRT-0232, EST-0104)
+    for {set pass 0} {$pass < 2} {incr pass} {
+        estimate_parasitics -placement
+        estimate_parasitics -global_routing
+        set_max_transition $grt_slew_target_ps [current_design]
+        set added [grt_slew_repeaters route $out/reports/5_1_grt_repeaters_$pass]
+        set_max_transition $sdc_slew_limit_ps [current_design]
+        puts "route: slew pass $pass, $added repeaters"
+        if {!$added} break
+        set held [clock_cells]
+        foreach inst $held {
+            $inst setPlacementStatus FIRM
+        }
+        global_route -start_incremental
+        before_legalize
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        tee -append -file $out/reports/5_1_grt_congestion.txt [list global_route -end_incremental -allow_congestion \
+            -congestion_iterations 5 -resistance_aware -verbose]
+        check_placement -verbose
+        global_connect
+    }
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    set_max_transition $grt_slew_target_ps [current_design]
+    set left [llength [slew_violators $out/reports/5_1_grt_repeaters_left.txt]]
+    set_max_transition $sdc_slew_limit_ps [current_design]
+    puts "route: $left pins over $grt_slew_target_ps ps of slew after the repeaters"
+    puts [join [concat [corner_slacks $corners] [clock_balance_lines]] "\n"]
+}
+
 # Repair antennas on the global route
 set antennas [check_antennas -report_file $out/reports/5_1_grt_antennas.txt]
 puts "route: $antennas antenna violations after global route"

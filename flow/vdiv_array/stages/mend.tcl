@@ -33,6 +33,53 @@ if {[file exists $report]} {
     }
 }
 set markers [regexp -all -line {^violation type} $text]
+
+# Markers of the router's checker between a signal net and a supply net, run afresh over the whole die
+# The router's passes end clean while the checker, run again on the saved database, can find a signal wire too close
+# to a supply via: on the tenth top, an M4 corner spacing between iss_a[783] and a VSS via stack at the south edge
+# (146.669, 0.504 um), sign-off's one routing marker there (runs/array-26-tenth-top.rst). The checker over the whole
+# die of that top read 779 markers, of which that one alone named a supply net; the others lay on the checker's own
+# tile edges (end-of-line keep-outs, end-of-line and metal spacing), which sign-off leaves out as false. Returns the
+# report's text of the markers that name a supply net.
+proc supply_markers {block path} {
+    file delete -force $path
+    set start [clock seconds]
+    drt::check_drc -output_file $path
+    set text ""
+    if {[file exists $path]} {
+        set handle [open $path]
+        set text [read $handle]
+        close $handle
+    }
+    set all [regexp -all -line {^violation type} $text]
+    set found ""
+    foreach marker [regexp -all -inline {violation type[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "mend: no net $name of the checker's markers"
+            }
+            if {[$net getSigType] in {POWER GROUND}} {
+                append found $marker "\n"
+                break
+            }
+        }
+    }
+    if {[regexp -all {violation type} $text] != [llength [regexp -all -inline {violation type[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text]]} {
+        error "mend: a marker of the checker's report $path did not parse"
+    }
+    puts "mend: the checker read $all markers over the die in [expr {[clock seconds] - $start}] s,\
+        [regexp -all {violation type} $found] of them with a supply net"
+    return $found
+}
+set supply_text ""
+set supply_check [expr {[info exists ::env(MEND_SUPPLY_CHECK)] && $::env(MEND_SUPPLY_CHECK) eq "1"}]
+if {$supply_check} {
+    set supply_text [supply_markers $block $out/reports/${stage_out}_check_before.rpt]
+    puts -nonewline $supply_text
+    append text $supply_text
+    set markers [regexp -all -line {^violation type} $text]
+}
 set names {}
 foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend names $name
@@ -196,8 +243,11 @@ foreach net [nets_in_edge_windows $block $windows $marked_names] {
 # With MEND_KEEPOUTS=1, a keep-out on the layer of each marker away from the tiles' edges (edge_bars.tcl); the nets
 # with wires at a keep-out are drawn again too
 set keepouts {}
-if {[info exists ::env(MEND_KEEPOUTS)] && $::env(MEND_KEEPOUTS) eq "1"} {
-    set keepouts [report_keepouts $block $text]
+# With MEND_SUPPLY_CHECK=1, a keep-out at each of the checker's supply markers in any case, so that the net drawn again
+# does not take the same way past the supply via
+set keepout_text [expr {[info exists ::env(MEND_KEEPOUTS)] && $::env(MEND_KEEPOUTS) eq "1" ? $text : $supply_text}]
+if {$keepout_text ne ""} {
+    set keepouts [report_keepouts $block $keepout_text]
     set drawn_names {}
     foreach net $mended {
         lappend drawn_names [$net getName]
@@ -212,7 +262,9 @@ if {[info exists ::env(MEND_KEEPOUTS)] && $::env(MEND_KEEPOUTS) eq "1"} {
     puts "mend: [llength $keepouts] keep-outs at markers away from the tiles' edges"
 }
 
-set lines [list [format "%-22s %d" route_markers $markers] [format "%-22s %d" edge_windows [llength $windows]] \
+set lines [list [format "%-22s %d" route_markers $markers] \
+    [format "%-22s %d" supply_markers [regexp -all {violation type} $supply_text]] \
+    [format "%-22s %d" edge_windows [llength $windows]] \
     [format "%-22s %d" keepouts [llength $keepouts]] [format "%-22s %d" nets_drawn_again [llength $mended]]]
 # MEND_PASSES, where given, stops the route after that many passes, before the router's wider rip-up passes. On the
 # wire ECO of the seventh top the mending route stood at 5 markers from pass 5 to 11 and at 167 from pass 12 on;
@@ -251,6 +303,11 @@ if {[llength $mended]} {
         close $handle
     }
     lappend lines [format "%-22s %d" router_violations $after]
+    if {$supply_check} {
+        set left [supply_markers $block $out/reports/${stage_out}_check_after.rpt]
+        puts -nonewline $left
+        lappend lines [format "%-22s %d" supply_markers_after [regexp -all {violation type} $left]]
+    }
 } else {
     # Keep the route as it is, with its markers, so that a second round reads its count
     lappend lines [format "%-22s %d" router_violations $markers]
