@@ -889,12 +889,18 @@
   endtask
 
   // Pulse iss_kill at one edge around a core reset that holds rst_n low for one to three edges, then issue from
-  // the first acceptance after the release. Edge 0 is the first edge after rst_n falls. The reset flushes the
-  // kill, so iss_ready rises at the sixth edge after the release and every operation returns its own result.
+  // the first acceptance after the release. Edge 0 is the first edge after rst_n falls, and edge low_edges the
+  // first after it rises. The reset flushes a kill before the fifth edge after the release, so iss_ready rises at
+  // the sixth and the first operation is accepted at the seventh. The fifth edge is the logic's first normal edge,
+  // so a kill there holds iss_ready low until the ninth edge after it and the acceptance moves to the tenth.
+  // Every operation returns its own result.
   task automatic kill_around_reset(input int kill_edge, input int low_edges, output bit passed);
     string what;
+    string ready_when;
+    string accept_when;
     int first_errors;
     int zero_edge;
+    int logic_edge;
     int accept_edge;
     int limit;
     int line;
@@ -906,7 +912,16 @@
     first_errors = errors;
     ready_policy = 0;
     limit = 2 * expected_latency(2, 0) + 20;
-    accept_edge = low_edges + RELEASE_READY;
+    logic_edge = low_edges + RELEASE_LOGIC - 1;
+    if (kill_edge >= logic_edge) begin
+      accept_edge = kill_edge + 10;
+      ready_when = "the ninth edge after the kill";
+      accept_when = "the tenth edge after the kill";
+    end else begin
+      accept_edge = low_edges + RELEASE_READY;
+      ready_when = "the sixth edge after the release";
+      accept_when = "the seventh edge after the release";
+    end
     fall = period_ns * (0.05 + 0.1 * ($urandom % 4));
     rise = period_ns * (0.05 + 0.1 * ($urandom % 4));
     line = pick_divide(2);
@@ -917,8 +932,7 @@
     for (int e = -1; e < accept_edge; e++) begin
       iss_kill = e == kill_edge;
       if (e >= 1 && iss_ready !== 1'b0)
-        fail($sformatf("%s: iss_ready high at edge %0d, before the seventh edge after the release (edge %0d)", what,
-                       e, accept_edge));
+        fail($sformatf("%s: iss_ready high at edge %0d, before %s (edge %0d)", what, e, accept_when, accept_edge));
       if (e == low_edges + 1) present(line);
       if (e == 0) begin
         #(fall);
@@ -932,11 +946,11 @@
     end
     iss_kill = 0;
 
-    // Expect iss_ready from the sixth edge after the release and the acceptance at the seventh
-    if (iss_ready !== 1'b1) fail($sformatf("%s: iss_ready low after the sixth edge after the release", what));
+    // Expect iss_ready from the edge before the acceptance
+    if (iss_ready !== 1'b1) fail($sformatf("%s: iss_ready low after %s", what, ready_when));
     @(negedge clk);
     if (!drive_taken) begin
-      fail($sformatf("%s: first operation not accepted at the seventh edge after the release", what));
+      fail($sformatf("%s: first operation not accepted at %s", what, accept_when));
       wait_taken();
     end else if (drive_taken_edge != zero_edge + accept_edge) begin
       fail($sformatf("%s: first operation accepted at edge %0d, expected %0d", what, drive_taken_edge - zero_edge,
@@ -961,8 +975,8 @@
     repeat (10) @(negedge clk);
   endtask
 
-  // Kill at each edge from the one before the core reset's assertion to the second after it, under resets of
-  // one, two and three edges
+  // Kill at each edge from the one before the core reset's assertion to the fifth after its release, under
+  // resets of one, two and three edges, 24 cases
   task automatic run_reset_kills();
     int cases;
     int failed;
@@ -973,7 +987,7 @@
     @(negedge clk);
     drain();
     for (int low_edges = 1; low_edges <= 3; low_edges++) begin
-      for (int kill_edge = -1; kill_edge <= 2; kill_edge++) begin
+      for (int kill_edge = -1; kill_edge <= low_edges + RELEASE_LOGIC - 1; kill_edge++) begin
         kill_around_reset(kill_edge, low_edges, passed);
         cases++;
         if (!passed) failed++;
@@ -1142,7 +1156,7 @@
     drain();
     check_counters();
 
-    // A kill just before or during a short core reset is flushed by it
+    // Kills around a short core reset
     run_reset_kills();
     check_counters();
   endtask
