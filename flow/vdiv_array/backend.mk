@@ -99,12 +99,14 @@ $(ARRAY_OUT)/5_1_mend2.odb: $(ARRAY_OUT)/5_1_mend2.odb.sha
 # wires (repeaters on the long wires of paths that miss setup, and no hold buffer on them) and loads (a buffer beside
 # each tile output near the views' load limit) took the seventh top's ECO from setup -13.5 to +13.2 ps at SS, and
 # sign-off's slack and load checks passed on the result (runs/array-23-wire-eco.rst). repeaters adds one on each
-# net with a load over the slew limit; with it, the ECO route stood at 64 markers at pass 12 in the south band's
-# corner by the spine's foot, where it stood at 9 without, so it is left out (runs/array-24-mended-top.rst). The ECO
+# net with a load over the slew limit; with it, the ECO route of the seventh top stood at 64 markers at pass 12 in
+# the south band's corner by the spine's foot, where it stood at 9 without (runs/array-24-mended-top.rst). Since the
+# global route's slew repeaters, the detailed route leaves a few such nets (6 pins on 3 nets on the eleventh top, where
+# the tenth had 57 pins), so repeaters is on again (runs/array-27-eleventh-top.rst). The ECO
 # route diverged after pass 19 on the router's full schedule, and the mending route after pass 11, so both are
 # capped. Both ECO routes with the keep-out at the south band's M4 marker diverged in the corner beside it, so no
 # marker file is given by default. A change of these variables alone redoes the stage, since its stamp records them.
-vdiv_array_ECO_REPAIRS ?= wires loads hold
+vdiv_array_ECO_REPAIRS ?= wires loads repeaters hold
 vdiv_array_ECO_ROUTE_PASSES ?= 19
 vdiv_array_MEND_PASSES ?= 10
 # 1: the mending also bars M7 at every tile edge pin of a net with a marker at a tile's edge

@@ -223,7 +223,9 @@ puts "eco: $hold_swapped cells to RVT on the paths that missed hold by $eco_hold
 
 set after_swaps [corner_slacks $corners]
 set wns_final [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
-if {$wns_final < $wns_after - 1.0} {
+# Stop only where the RVT swaps cost setup below the stage's target as well: on the eleventh top, four swaps on
+# paths that share cells took 21.1 ps to 19.5 ps at SS against the swap stage's target of 15 ps
+if {$wns_final < $wns_after - 1.0 && $wns_final < $eco_setup_target_ps} {
     error "eco: the RVT swaps took the worst setup slack at SS from [format %.1f $wns_after] to\
         [format %.1f $wns_final] ps"
 }
