@@ -44,7 +44,10 @@ of extraction rules, so the three SPEF files of a level are equal.
 
 Each SDC holds the level's constraints in its mode as OpenSTA reads them on the final layout with the clock tree
 built, and sources no other file. Its clocks are propagated, and its port delays count from the clock pin of the
-register nearest the mean clock arrival. Times are in ps and capacitances in fF, as in the kit's Liberty. To time the
+register nearest the mean clock arrival. In the array's SDC that mean is taken over the array's own registers and
+the tiles' clock pins, as the tile models show them. Sign-off times the array flat, with every register inside the
+tiles in the mean, and picks a reference register whose clock comes about 24 ps later at SS (tenth top), so in
+sign-off the inputs arrive and the outputs are required that much later than in the written SDC. Times are in ps and capacitances in fF, as in the kit's Liberty. To time the
 array, you read the tile's Liberty and the kit's RVT cells beside the LVT and SLVT ones. In shift mode every clock gate
 is held open, and OpenSTA then passes no rising edge through the kit's clock gate cells. If you time shift mode in
 OpenSTA, remove the condition ``(ENA) + (!ENA * SE)`` from the falling arc of ``CLK`` to ``GCLK`` in their Liberty, as

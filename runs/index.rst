@@ -489,6 +489,15 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 4 / 7 / 18
      - DRC and LVS pass (sign-off); 0 router violations; 1 M4 corner spacing (VSS) in sign-off's routing check
      - -
+   * - ``array-27-eleventh-top``, eleventh top: slew repeaters at global route, supply vias before the route (6465bce)
+     - top
+     - GDS, sign-off
+     - +19.3 (sign-off)
+     - 0
+     - +6.6
+     - 5 / 9 / 33
+     - DRC passes; LVS misses on 2 shorts; 3 router markers at tile 0's south-east corner; slew and flat timing met
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;
