@@ -412,8 +412,9 @@ All registers are 32 bits wide and live in the core domain.
      - ``ELEMENTS_RETIRED_EARLY``
      - read/write
      - 0
-     - Active elements that retired early. With 16 tiles, the early elements of a 64-bit slot whose active elements
-       all retire early move the counter at edge 6, and those of any other slot at edge N+7. After a kill at edge K,
+     - Active elements that retired early. The early elements of a 64-bit slot whose active elements all retire
+       early move the counter at edge 6, and those of any other slot at edge N+7. With fewer than 16 tiles, those of
+       slots 12 to 15 move it 6 or N+7 edges after the second pass starts. After a kill at edge K,
        the early elements of operations accepted at or before edge K are counted only if they move the counter at
        edge K+1 or earlier.
    * - 0x13
