@@ -145,6 +145,18 @@ if {[info exists ::env(MEND_ONE_NET)] && $::env(MEND_ONE_NET) eq "1"} {
 # those of the first global route from the detailed route's database (GUIDES_FROM, 5_route by default), since the
 # router cannot draw a net without guides.
 set guide_source NULL
+# The net of that name in a stage's database, read once
+proc own_guide_net {own name} {
+    global own_sources out
+    if {![info exists own_sources($own)]} {
+        set own_sources($own) [odb::dbDatabase_create]
+        if {[catch {odb::read_db $own_sources($own) $out/$own.odb} message]} {
+            error "mend: cannot read $out/$own.odb for guides: $message"
+        }
+        puts "mend: guides of the ECO's own nets from $out/$own.odb"
+    }
+    return [[[$own_sources($own) getChip] getBlock] findNet $name]
+}
 proc copy_guides {net} {
     global guide_source out
     if {$guide_source eq "NULL"} {
@@ -157,21 +169,23 @@ proc copy_guides {net} {
     }
     set tech [[ord::get_db] getTech]
     set source [[[$guide_source getChip] getBlock] findNet [$net getName]]
-    # A net that the ECO made, whose guides a round below cleared, takes them from the database as it was read, and
-    # on a second mending round, whose input the first mending saved without the guides of the nets it kept, from
-    # the ECO's route (5_1_eco)
+    set source_name "the first global route"
+    # A net that the ECO made or changed, whose guides a round below cleared, takes them from the ECO's route
+    # (5_1_eco), which holds guides on those nets alone, ahead of the first global route, whose guides may miss the
+    # ECO's new pins; then from the database as it was read
     global stage_in
-    foreach own [expr {$stage_in eq "5_1_eco" ? "5_1_eco" : [list $stage_in 5_1_eco]}] {
-        if {$source ne "NULL" && [llength [$source getGuides]]} break
-        global own_sources
-        if {![info exists own_sources($own)]} {
-            set own_sources($own) [odb::dbDatabase_create]
-            if {[catch {odb::read_db $own_sources($own) $out/$own.odb} message]} {
-                error "mend: cannot read $out/$own.odb for guides: $message"
-            }
-            puts "mend: guides of the ECO's own nets from $out/$own.odb"
+    set owns [expr {$stage_in eq "5_1_eco" ? "5_1_eco" : [list 5_1_eco $stage_in]}]
+    if {$stage_in ne "5_1_eco"} {
+        set eco_source [own_guide_net 5_1_eco [$net getName]]
+        if {$eco_source ne "NULL" && [llength [$eco_source getGuides]]} {
+            set source $eco_source
+            set source_name "the ECO's route"
         }
-        set source [[[$own_sources($own) getChip] getBlock] findNet [$net getName]]
+    }
+    foreach own $owns {
+        if {$source ne "NULL" && [llength [$source getGuides]]} break
+        set source [own_guide_net $own [$net getName]]
+        set source_name $own
     }
     if {$source eq "NULL"} {
         error "mend: no net [$net getName] in the guides' databases"
@@ -188,7 +202,7 @@ proc copy_guides {net} {
         $copy setIsJumper [$guide isJumper]
         incr count
     }
-    puts "mend: [$net getName] takes $count guides of the first global route"
+    puts "mend: [$net getName] takes $count guides of $source_name"
     return $count
 }
 set mended {}
@@ -262,10 +276,118 @@ if {$keepout_text ne ""} {
     puts "mend: [llength $keepouts] keep-outs at markers away from the tiles' edges"
 }
 
+# With MEND_WINDOW_UM, every signal net with a wire or via on any layer within that many um of a marker is drawn
+# again too, so that the router can give the tracks there out anew rather than fit the marker nets between kept wires.
+# On the eleventh top, the ECO route and two mending rounds that drew the marker nets alone left 5, 9 and then 3
+# markers at tile 0's south-east corner (runs/array-27-eleventh-top.rst). As a third round on the second's result,
+# 1.5 um (207 nets more, guides of the first global route) stood at 15 markers after pass 10 and 9 after pass 14;
+# with MEND_REGUIDE=1 below and 1.0 um (140 nets more) at 63 after pass 5, spread from x = 83 to 104 um. The corner
+# overflows in the first global route itself (runs/array-28-corner-trials.rst), so both stay off by default.
+set window_nets 0
+if {[info exists ::env(MEND_WINDOW_UM)] && $::env(MEND_WINDOW_UM) ne ""} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {round($::env(MEND_WINDOW_UM) * $dbu)}]
+    set routing_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            lappend routing_layers [$layer getName]
+        }
+    }
+    set areas {}
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+    if {[llength $boxes] / 5 != $markers} {
+        error "mend: [expr {[llength $boxes] / 5}] marker boxes read for $markers markers"
+    }
+    foreach {match x0 y0 x1 y1} $boxes {
+        foreach layer $routing_layers {
+            lappend areas [list $layer [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}] window]
+        }
+    }
+    set drawn_names {}
+    foreach net $mended {
+        lappend drawn_names [$net getName]
+    }
+    set near [nets_in_keepouts $block $areas $drawn_names]
+    if {[info exists ::env(MEND_REGUIDE)] && $::env(MEND_REGUIDE) eq "1"} {
+        # With MEND_REGUIDE=1, the marker nets and every net with a wire in a window lose their wires and take new
+        # guides from one global route, which counts the wires of the nets kept as obstacles and in which the windows
+        # keep a fifth of their room on every layer, the rest left to the nets with a pin in them
+        foreach net [concat $mended $near] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+        set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+        set top_level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
+        foreach {match x0 y0 x1 y1} $boxes {
+            set region [list [expr {$x0 - $::env(MEND_WINDOW_UM)}] [expr {$y0 - $::env(MEND_WINDOW_UM)}] \
+                [expr {$x1 + $::env(MEND_WINDOW_UM)}] [expr {$y1 + $::env(MEND_WINDOW_UM)}]]
+            foreach layer $routing_layers {
+                set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+                if {$level < 2 || $level > $top_level} continue
+                set_global_routing_region_adjustment $region -layer $layer -adjustment 0.8
+            }
+        }
+        global_route -congestion_iterations 5 -allow_congestion -verbose
+        # The nets without a wire that the route gave guides as well, those joined by the tiles' abutment alone, take
+        # no guides into the detailed route
+        set drawn [concat $mended $near]
+        set unwired 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] ne "NULL" || $net in $drawn} continue
+            if {[llength [$net getGuides]]} {
+                $net clearGuides
+                incr unwired
+            }
+        }
+        puts "mend: guides taken off $unwired nets without a wire that are not drawn again"
+        set outside 0
+        foreach net $drawn {
+            if {![llength [$net getGuides]]} {
+                error "mend: the global route gave net [$net getName] no guide"
+            }
+        }
+        foreach net $near {
+            set inside 0
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                foreach area $areas {
+                    lassign $area layer ax0 ay0 ax1 ay1
+                    if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {$inside} break
+            }
+            if {!$inside} {
+                incr outside
+            }
+            lappend mended $net
+            incr window_nets
+        }
+        puts "mend: new guides from one global route for [llength $mended] nets; $window_nets nets with a wire within\
+            $::env(MEND_WINDOW_UM) um of a marker are drawn again, $outside of them now out of every window"
+    } else {
+        foreach net $near {
+            if {![llength [$net getGuides]] && ![copy_guides $net]} {
+                error "mend: net [$net getName] with a wire near a marker has no guide"
+            }
+            lappend mended $net
+            incr window_nets
+        }
+        puts "mend: $window_nets more nets with a wire within $::env(MEND_WINDOW_UM) um of a marker are drawn again"
+    }
+}
+
 set lines [list [format "%-22s %d" route_markers $markers] \
     [format "%-22s %d" supply_markers [regexp -all {violation type} $supply_text]] \
     [format "%-22s %d" edge_windows [llength $windows]] \
-    [format "%-22s %d" keepouts [llength $keepouts]] [format "%-22s %d" nets_drawn_again [llength $mended]]]
+    [format "%-22s %d" keepouts [llength $keepouts]] [format "%-22s %d" window_nets $window_nets] \
+    [format "%-22s %d" nets_drawn_again [llength $mended]]]
 # MEND_PASSES, where given, stops the route after that many passes, before the router's wider rip-up passes. On the
 # wire ECO of the seventh top the mending route stood at 5 markers from pass 5 to 11 and at 167 from pass 12 on;
 # rounds that barred the new markers' edges and drew their nets again went from 5 to 14 and 19 markers
