@@ -498,6 +498,33 @@ includes the sixteen tiles. A dash means the stage did not produce the figure.
      - 5 / 9 / 33
      - DRC passes; LVS misses on 2 shorts; 3 router markers at tile 0's south-east corner; slew and flat timing met
      - -
+   * - ``array-28-corner-trials``, third mending rounds at tile 0's south-east corner, window of 1.5 um (a0a4427)
+     - top
+     - detailed route (trial)
+     - -
+     - -
+     - -
+     - -
+     - 9 router markers after pass 14, against 3 before; stopped
+     - -
+   * - ``array-28-corner-trials``, third mending round with new guides, window of 1.0 um (a0a4427)
+     - top
+     - detailed route (trial)
+     - -
+     - -
+     - -
+     - -
+     - 63 router markers after pass 5; stopped
+     - -
+   * - ``array-28-corner-trials``, tile sign-off with the extended kill sweep (53da93a)
+     - tile
+     - sign-off
+     - +20.0 (sign-off)
+     - 0
+     - +4.5
+     - -
+     - SIGNOFF PASS, 27 checks
+     - -
 
 The project's own checks have records of their own: ``checks-01-scan-shift`` (every chain of both levels),
 ``checks-02-ir-drop`` (static drop of each level) and ``checks-03-flat-timing`` (tile models against flat timing;
